@@ -32,13 +32,51 @@ proc clock_buffer {name master input x y} {
   return $net
 }
 
-# One buffer more before the A pin of the named instance, and fresh
-# parasitics for the next measurement
-proc delay_before {load name} {
-  insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $load/A] \
-    -location [pin_centre [[$::block findInst $load] findITerm A]] \
-    -buffer_name $name -net_name $name
-  estimate_parasitics -placement
+# Buffers of the balance kind before the A pin of the named instance, one
+# after the other, placed on it. detailed_placement makes them legal later.
+proc delay_before {load name {count 1}} {
+  set inst [$::block findInst $load]
+  lassign [$inst getLocation] x y
+  set input [$inst findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    set net    [$input getNet]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::balance_buffer] $name$index]
+    set output [odb::dbNet_create $::block $name$index]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# A chain of balance buffers between a clock net and some of its sinks,
+# placed at the sinks' centre
+proc delay_sinks {iterms name count} {
+  set net [[lindex $iterms 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x [expr {$px / [llength $iterms]}]
+    incr y [expr {$py / [llength $iterms]}]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::balance_buffer] $name$index]
+    set output [odb::dbNet_create $::block $name$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 # mean slow-corner clock arrival at the top's registers east and west of the
@@ -164,7 +202,8 @@ lassign [side_means] east west
 set east_difference [expr {$west - $east}]
 set stages 0
 while {abs($east_difference) > $balance_tolerance && $stages < 40} {
-  delay_before [expr {$east_difference > 0 ? "clock_east0" : "clock_registers"}] clock_branch$stages
+  delay_before [expr {$east_difference > 0 ? "clock_east0" : "clock_registers"}] clock_branch${stages}_
+  estimate_parasitics -placement
   incr stages
   set previous $east_difference
   lassign [side_means] east west
@@ -179,9 +218,11 @@ puts [format "cts: %d branch buffers, east end %+.1f ps against the mean" $stage
 
 # The slices stand in the tree's way, so a few leaves come out far from the
 # rest. A tree cannot make its late leaves earlier, so the others are brought
-# up to them: an early leaf gets a small buffer at its input, and a late one
-# a stronger driver, each round, until every leaf's mean lies within the
-# tolerance of the 95th percentile of the register arrivals.
+# up to them. The registers on one clock net form a group. An early group
+# gets a chain of small buffers of its own, one for each buffer's delay that
+# it lies early, and a late one a stronger driver, each round, until every
+# group's mean lies within the tolerance of the 95th percentile of the
+# register arrivals as the tree first gave them.
 set stronger {
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -190,31 +231,32 @@ set trimmed 0
 for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
-  set leaves [dict create]
+  set groups [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[get_property [$pin instance] ref_name] eq "rf_slice"} continue
     set arrival [get_property $pin arrival_max_rise]
     lappend arrivals $arrival
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict lappend leaves [[$driver getInst] getName] $arrival
-    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
   }
-  set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] * 95 / 100}]]
+  if {$round == 0} {
+    set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] * 95 / 100}]]
+  }
 
   set changes 0
-  dict for {name values} $leaves {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set leaf [$block findInst $name]
+  dict for {name members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set net  [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
     if {$mean < $target - $leaf_tolerance} {
-      delay_before $name clock_trim$trimmed
-      incr trimmed
+      set count [expr {max(1, int(($target - $mean) / $balance_stage_delay))}]
+      delay_sinks [lmap member $members {lindex $member 0}] clock_trim${trimmed}_ $count
+      incr trimmed $count
       incr changes
     } elseif {$mean > $target + $leaf_tolerance} {
-      set master [[$leaf getMaster] getName]
+      set master [[$driver getMaster] getName]
       if {[dict exists $stronger $master]} {
-        replace_cell [get_cells $name] [dict get $stronger $master]
-        estimate_parasitics -placement
+        $driver swapMaster [$db findMaster [dict get $stronger $master]]
         incr trimmed
         incr changes
       }
@@ -241,11 +283,12 @@ set difference [slice_difference]
 set stages 0
 while {abs($difference) > $balance_tolerance && $stages < 40} {
   if {$difference < 0} {
-    delay_before clock_slices clock_balance$stages
+    delay_before clock_slices clock_balance${stages}_
   } else {
-    delay_before clock_registers clock_balance$stages
-    delay_before clock_east0 clock_balance${stages}_east
+    delay_before clock_registers clock_balance${stages}_
+    delay_before clock_east0 clock_east_balance${stages}_
   }
+  estimate_parasitics -placement
   incr stages
   set previous $difference
   set difference [slice_difference]

@@ -27,8 +27,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Routing moves hold by a few picoseconds, so hold is repaired with a margin.
 # Every input may change at the mean clock arrival, which the later half of
-# the registers sees before its own edge, so each input path takes a few
-# hold buffers and the count passes the tool's default ceiling.
+# the registers sees before its own edge, so each input path needs some
+# delay. The kit's delay cells, barred with the other weak cells, give it in
+# one cell where buffers took three, and the count passes the tool's default
+# ceiling.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -max_buffer_percent $hold_buffer_percent -verbose
 

@@ -6,9 +6,9 @@ source [file dirname [info script]]/setup.tcl
 
 read_stage 5_1_global_route
 
+# Signals stop at M7: M8 stood in the global router's range only to free M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

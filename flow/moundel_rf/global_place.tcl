@@ -48,20 +48,27 @@ proc port_buffers {pattern} {
   return $buffers
 }
 
-# The gates of each bus bit ahead of a stage's registers: every cell whose
-# output feeds one data pin alone, followed back through such cells. Left
-# out, they were placed along the middle channel, and each bit then crossed
-# the slices outside the lane, where no layer below M7 is free.
-proc bit_logic {flops} {
+# The gates of each bus bit ahead of a stage's registers, or of the output
+# ports given: every cell whose output feeds one data pin or port alone,
+# followed back through such cells. Left out, they were placed along the
+# middle channel and the strips, and each bit then crossed the slices
+# outside the lane, where no layer below M7 is free.
+proc bit_logic {flops {ports {}}} {
   set cells {}
   set nets {}
   foreach flop $flops {
     lappend nets [[[sta::sta_to_db_inst $flop] findITerm D] getNet]
   }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $ports [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
   while {[llength $nets]} {
     set net  [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$loads != 2} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
@@ -98,25 +105,27 @@ proc add_fence {name count flops extra x_low y_low x_high y_high} {
 
 # The three stages of the load-return bus are traced from its ports: the
 # north stage from pt_in, the middle stage from the north stage, the south
-# stage from pt_out. Each gets a fence twice the lane's width, under the lane
-# in the north strip, the middle channel and the south strip. Without them,
-# global placement left some of the flops in the gaps between slices, which
-# legalization then moved by up to 48 um.
+# stage from pt_out. Each gets a fence three times the lane's width, under
+# the lane in the north strip, the middle channel and the south strip.
+# Without them, global placement left some of the flops in the gaps between
+# slices, which legalization then moved by up to 48 um. At twice the lane's
+# width, the strips' fences were so full that repair buffers were legalized
+# 80 um away along the strip.
 lassign [lane_bounds [ord::dbu_to_microns [[$block getDieArea] xMax]]] lane_low lane_high
 set lane_width [expr {$lane_high - $lane_low}]
-set bus_low    [expr {$lane_low - $lane_width / 2}]
-set bus_high   [expr {$lane_high + $lane_width / 2}]
+set bus_low    [expr {$lane_low - $lane_width}]
+set bus_high   [expr {$lane_high + $lane_width}]
 
 set north  [flops_of [get_fanout -from [get_ports pt_in_*] -endpoints_only -flat]]
 set middle [flops_of [get_fanout -endpoints_only -flat \
              -from [get_pins -of_objects $north -filter "direction == output"]]]
 set south  [flops_of [get_fanin -to [get_ports pt_out_*] -startpoints_only -flat]]
 
-add_fence bus_north 257 $north [concat [port_buffers pt_in_*] [bit_logic $north]] \
+add_fence bus_north 257 $north [lsort -unique [concat [port_buffers pt_in_*] [bit_logic $north]]] \
   $bus_low [expr {$north_edge + $halo_y}] $bus_high $core_top
 add_fence bus_middle 257 $middle [bit_logic $middle] \
   $bus_low [expr {$channel_low + $halo_y}] $bus_high [expr {$channel_high - $halo_y}]
-add_fence bus_south 257 $south [concat [port_buffers pt_out_*] [bit_logic $south]] \
+add_fence bus_south 257 $south [bit_logic $south pt_out_*] \
   $bus_low $core_bottom $bus_high [expr {$south_edge - $halo_y}]
 
 # The result tag registers (T1) sit at the east end of the middle channel,
@@ -126,6 +135,26 @@ set tags [flops_of [get_fanout -from [get_ports rs_tag_*] -endpoints_only -flat]
 add_fence tags 30 $tags [port_buffers rs_tag_*] \
   [expr {$slice_east - 40.0}] [expr {$channel_low + $halo_y}] \
   $core_right [expr {$channel_high - $halo_y}]
+
+# ----------------------------------------------------------------------------
+# bus wires across the slices
+# ----------------------------------------------------------------------------
+
+# The bus wires from the north and middle stages cross the slices in the
+# lane, where no row is. Buffers that timing-driven placement and repair put
+# on them were legalized up to 115 um along the strip and channel, and the
+# bus then left the lane. These nets are kept as they are from here on, and
+# only their drivers are sized.
+set crossing 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_passthrough\.(north|middle)_} [$inst getName]]} continue
+  set output [$inst findITerm QN]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    [$output getNet] setDoNotTouch 1
+    incr crossing
+  }
+}
+puts "global_place: $crossing bus nets across the slices kept"
 
 # ----------------------------------------------------------------------------
 # placement

@@ -19,35 +19,54 @@ set die_width  [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
 # M8 and M9 carry the supply only. The clock stays off M2 and M3, whose
 # narrow wires would slow its edges.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+#
+# The global router blocks the top routing layer over a macro that blocks
+# the layer below it, so with M7 on top it saw no track at all over the
+# slices, and the bus overflowed by 100,000 tracks. M8 is therefore in the
+# router's range with no capacity, which frees M7 and keeps M8 empty. The
+# detailed router stops at M7.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
 
 # ----------------------------------------------------------------------------
 # M7 over the slices
 # ----------------------------------------------------------------------------
 
-# Over a slice, M7 belongs to the load-return lane and the supply straps.
-# An obstruction on either side of the lane keeps every other net off it,
-# so nets that cross the slice stack use the lane, the west column or the
-# east strip. The obstructions are taken out again after detailed routing.
+# Over a slice, M7 belongs to the load-return bus and the supply straps.
+# Obstructions keep every other net off M7 over the slices, except in the gap
+# between the two M7 pairs around the lane, so nets that cross the slice
+# stack use that gap, the west column or the east strip. The 20 um lane alone
+# held the 514 bus wires across the slices at 89% of its tracks, and global
+# routing had not converged after 28 rounds. The obstructions are taken out
+# again after detailed routing.
 set m7 [[ord::get_db_tech] findLayer M7]
 lassign [lane_bounds $die_width] lane_low lane_high
+set gap_centre [expr {($lane_low + $lane_high) / 2}]
+set gap_low    [expr {$gap_centre - $m7_pitch / 2 + 1.0}]
+set gap_high   [expr {$gap_centre + $m7_pitch / 2 - 1.0}]
 foreach box [slice_boxes] {
   lassign $box x_low y_low x_high y_high
-  foreach {left right} [list $x_low $lane_low $lane_high $x_high] {
+  foreach {left right} [list $x_low $gap_low $gap_high $x_high] {
     odb::dbObstruction_create $block $m7 \
       [ord::microns_to_dbu $left] [ord::microns_to_dbu $y_low] \
       [ord::microns_to_dbu $right] [ord::microns_to_dbu $y_high]
   }
 }
-puts [format "M7 lane %.1f to %.1f um over the slices" $lane_low $lane_high]
+puts [format "M7 over the slices open from %.1f to %.1f um, lane %.1f to %.1f um" \
+  $gap_low $gap_high $lane_low $lane_high]
 
 # ----------------------------------------------------------------------------
 # global routing
 # ----------------------------------------------------------------------------
 
+# The router's rounds against overflow are capped, and what overflow is left
+# goes to the detailed router, so that a congested design still reaches its
+# DRC count.
 pin_access
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 file delete $build/reports/5_1_before_repair.rpt $build/reports/5_1_global_route.rpt
@@ -59,6 +78,7 @@ report_stage_timing $build/reports/5_1_before_repair.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -max_buffer_percent $hold_buffer_percent -verbose
 

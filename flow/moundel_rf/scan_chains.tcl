@@ -172,6 +172,27 @@ proc chains_by_sector {members origin count} {
 # stitching
 # ----------------------------------------------------------------------------
 
+# Placement keeps the bus wires across the slices untouched, which odb
+# enforces on every connection, so the hold is lifted around each change.
+proc reconnect {iterm net} {
+  set nets [list $net]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend nets [$iterm getNet]
+  }
+  set held {}
+  foreach each $nets {
+    if {[$each isDoNotTouch]} {
+      $each setDoNotTouch 0
+      lappend held $each
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach each $held {
+    $each setDoNotTouch 1
+  }
+}
+
 proc place_beside_pin {inst bterm} {
   set box [$bterm getBBox]
   $inst setLocation [expr {[$box xMax] + 200}] [$box yMin]
@@ -202,8 +223,7 @@ foreach clock [lsort [array names chains_of]] {
     set position 0
     foreach flop $members {
       set scan_input [$flop findITerm SI]
-      $scan_input disconnect
-      $scan_input connect $previous
+      reconnect $scan_input $previous
       set previous [[$flop findITerm QN] getNet]
       puts $report [format "%5d  %8d  %-8s  %s" $port $position \
         [expr {$position % 2 ? "inverted" : "true"}] [$flop getName]]
@@ -225,8 +245,7 @@ foreach clock [lsort [array names chains_of]] {
     if {![string match TIE* [[$tie getMaster] getName]]} {
       error "the buffer of scan_out\[$port\] is driven by [$tie getName], not a tie cell"
     }
-    [$tail findITerm A] disconnect
-    [$tail findITerm A] connect $previous
+    reconnect [$tail findITerm A] $previous
 
     # The tie cell goes with its last load.
     if {[llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {

@@ -284,8 +284,9 @@ proc clock_balance {} {
 
 # The slice branch and the register tree are balanced with small buffers,
 # to within about half of one's delay.
-set balance_buffer    BUFx2_ASAP7_75t_L
-set balance_tolerance 8.0
+set balance_buffer      BUFx2_ASAP7_75t_L
+set balance_stage_delay 21.0
+set balance_tolerance   8.0
 set leaf_tolerance    12.0
 
 # Registers east of this x (um) take the branch along the middle channel.
@@ -331,3 +332,4 @@ proc report_stage_timing {report} {
 set setup_margin        0
 set hold_margin         10
 set hold_buffer_percent 60
+set hold_cells          {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
