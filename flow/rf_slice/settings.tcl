@@ -75,6 +75,8 @@ set east_ports       {wr_* op_* ck_error*}
 
 set place_density    0.60
 set cell_padding     1
+# x of the first and the last storage column, east of the arrays' halos
+set storage_span     {18.0 298.0}
 set setup_margin     0
 
 # ----------------------------------------------------------------------------
@@ -108,11 +110,15 @@ set hold_margin           15
 
 # The slice's wiring runs mostly along its length. With the stock 0.25 on
 # every layer, M2, M4 and M6 overflowed between x = 100 and 200 um while M5
-# stood at 9%, so the horizontal layers keep more of their tracks.
-set grt_adjustments  {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10}
+# stood at 9%, so M4 and M6 keep nearly all their tracks. M2 keeps fewer,
+# since the detailed router met most of its violations there (at 0.20, 72%
+# of M2 in use gave 12,444 violations after the first pass).
+set grt_adjustments  {M2 0.30 M3 0.25 M4 0.05 M5 0.25 M6 0.05}
 set grt_iterations   50
 set post_route_setup_margin 10
-set drt_end_iteration 64
+# The router stops after six passes, so that the stage ends in a bounded time
+# however many violations are left.
+set drt_end_iteration 6
 
 # ----------------------------------------------------------------------------
 # fill
