@@ -83,11 +83,11 @@ MOUNDEL_RF_ENV = env \
 MOUNDEL_RF_COMMON = $(MOUNDEL_RF_FLOW)/setup.tcl $(MOUNDEL_RF_SDC) \
   $(MOUNDEL_RF_SLICE_LIB_SLOW) $(MOUNDEL_RF_SLICE_LIB_FAST) $(MOUNDEL_RF_SLICE_LEF)
 
-# step NAME writes OUTPUT from INPUT with SCRIPT: stamp on content, then one
-# openroad run
+# step NAME writes OUTPUT from INPUT with SCRIPT, with openroad's OPTIONS and
+# the SOURCED scripts stamped too: stamp on content, then one openroad run
 define moundel_rf_step
 $(MOUNDEL_RF_STAMPS)/$(1).sha: $(3) moundel_rf-force
-	@$(MOUNDEL_RF_HASH) $$@ $(3) $(MOUNDEL_RF_FLOW)/$(4).tcl $(MOUNDEL_RF_COMMON)
+	@$(MOUNDEL_RF_HASH) $$@ $(3) $(MOUNDEL_RF_FLOW)/$(4).tcl $(6) $(MOUNDEL_RF_COMMON)
 
 $(2): $(MOUNDEL_RF_STAMPS)/$(1).sha
 	@mkdir -p $(MOUNDEL_RF_BUILD)/logs $(MOUNDEL_RF_BUILD)/reports
@@ -98,7 +98,7 @@ endef
 MOUNDEL_RF_B = $(MOUNDEL_RF_BUILD)
 
 $(eval $(call moundel_rf_step,2_1_floorplan,$(MOUNDEL_RF_B)/2_1_floorplan.odb,$(MOUNDEL_RF_B)/1_synth.v,floorplan))
-$(eval $(call moundel_rf_step,2_2_scan,$(MOUNDEL_RF_B)/2_2_scan.odb,$(MOUNDEL_RF_B)/2_1_floorplan.odb,scan_replace))
+$(eval $(call moundel_rf_step,2_2_scan,$(MOUNDEL_RF_B)/2_2_scan.odb,$(MOUNDEL_RF_B)/2_1_floorplan.odb,scan_replace,,flow/common/scan_flops.tcl))
 $(eval $(call moundel_rf_step,2_3_pins,$(MOUNDEL_RF_B)/2_3_pins.odb,$(MOUNDEL_RF_B)/2_2_scan.odb,pins))
 $(eval $(call moundel_rf_step,2_4_tapcell,$(MOUNDEL_RF_B)/2_4_tapcell.odb,$(MOUNDEL_RF_B)/2_3_pins.odb,tapcell))
 $(eval $(call moundel_rf_step,2_5_pdn,$(MOUNDEL_RF_B)/2_5_pdn.odb,$(MOUNDEL_RF_B)/2_4_tapcell.odb,pdn))

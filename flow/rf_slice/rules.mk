@@ -5,7 +5,7 @@
 RF_SLICE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 RF_SLICE_FLOW    := $(RF_SLICE_ROOT)/flow/rf_slice
 RF_SLICE_BUILD   ?= $(RF_SLICE_ROOT)/build/rf_slice
-RF_SLICE_THREADS ?= 6
+RF_SLICE_THREADS ?= 11
 RF_SLICE_HASH    := $(RF_SLICE_ROOT)/scripts/stage_hash.sh
 RF_SLICE_PYTHON  ?= python3
 RF_SLICE_B       := $(RF_SLICE_BUILD)
@@ -96,11 +96,11 @@ rf_slice-synth: $(RF_SLICE_B)/1_synth.v $(RF_SLICE_B)/platform.tcl
 # openroad stages
 # ----------------------------------------------------------------------------
 
-# rf_slice_stage NAME, PREVIOUS, SCRIPT: a stage reruns when the content of
-# the previous result, its script or the shared settings changes.
+# rf_slice_stage NAME, PREVIOUS, SCRIPT[, SOURCED]: a stage reruns when the
+# content of the previous result, its scripts or the shared settings changes.
 define rf_slice_stage
 $(RF_SLICE_B)/$(1).sha: $(RF_SLICE_B)/$(2) $(RF_SLICE_B)/platform.tcl rf_slice-force
-	@$(RF_SLICE_HASH) $$@ $(RF_SLICE_B)/$(2) $(RF_SLICE_FLOW)/$(3) $(RF_SLICE_COMMON)
+	@$(RF_SLICE_HASH) $$@ $(RF_SLICE_B)/$(2) $(RF_SLICE_FLOW)/$(3) $(4) $(RF_SLICE_COMMON)
 
 $(RF_SLICE_B)/$(1).odb: $(RF_SLICE_B)/$(1).sha
 	@echo "rf_slice: $(1)"
@@ -108,7 +108,7 @@ $(RF_SLICE_B)/$(1).odb: $(RF_SLICE_B)/$(1).sha
 endef
 
 $(eval $(call rf_slice_stage,2_1_floorplan,1_synth.v,floorplan.tcl))
-$(eval $(call rf_slice_stage,2_2_scan,2_1_floorplan.odb,scan_replace.tcl))
+$(eval $(call rf_slice_stage,2_2_scan,2_1_floorplan.odb,scan_replace.tcl,$(RF_SLICE_ROOT)/flow/common/scan_flops.tcl))
 $(eval $(call rf_slice_stage,2_3_arrays,2_2_scan.odb,arrays.tcl))
 $(eval $(call rf_slice_stage,2_4_tapcell,2_3_arrays.odb,tapcell.tcl))
 $(eval $(call rf_slice_stage,2_5_pdn,2_4_tapcell.odb,pdn.tcl))
