@@ -13,12 +13,17 @@ read_corner_libraries $corner
 read_db $build/$stage.odb
 
 # The final slice brings its extracted parasitics and its clock tree, whose
-# latency the view carries.
+# latency the view carries. A placed slice has no tree, and its view's
+# clock paths are then no estimate of the final ones.
 source $::platform(SET_RC_TCL)
 if {[file exists $build/$stage.spef]} {
     read_spef $build/$stage.spef
     set ::clock_tree_built 1
 } else {
+    if {![string match 3_* $stage]} {
+        set_wire_rc -clock -layer $cts_wire_layer
+        set ::clock_tree_built 1
+    }
     estimate_parasitics -placement
 }
 
