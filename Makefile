@@ -7,7 +7,7 @@ BUILD        := build
 SIGNOFF      := signoff
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci lock signoff-function
+.PHONY: all ci lock signoff signoff-function
 
 all: ci
 
@@ -33,3 +33,8 @@ signoff-function:
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels from their RTL to GDS, then every sign-off run and the
+# project's own checks. This takes hours and stays out of CI.
+signoff:
+	bash scripts/signoff.sh

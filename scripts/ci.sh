@@ -28,12 +28,12 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# lock, design, bench and mutants at both levels
+# lock, design, bench, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
 
 step lock               signoff lock
-step function_moundel_rf signoff run signoff/moundel_rf.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_moundel_rf
-step function_rf_slice  signoff run signoff/rf_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_rf_slice
+step function_moundel_rf signoff run signoff/moundel_rf.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_moundel_rf
+step function_rf_slice  signoff run signoff/rf_slice.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_rf_slice
 
 # ----------------------------------------------------------------------------
 # flow of the partition through global placement, with its own checks
