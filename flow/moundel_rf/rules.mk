@@ -7,6 +7,9 @@ MOUNDEL_RF_FLOW   = flow/moundel_rf
 MOUNDEL_RF_STAMPS = $(MOUNDEL_RF_BUILD)/stamps
 MOUNDEL_RF_HASH   = scripts/stage_hash.sh
 
+# Results repeat exactly only at one thread count.
+MOUNDEL_RF_THREADS ?= 6
+
 # ----------------------------------------------------------------------------
 # inputs
 # ----------------------------------------------------------------------------
@@ -91,7 +94,7 @@ $(MOUNDEL_RF_STAMPS)/$(1).sha: $(3) moundel_rf-force
 
 $(2): $(MOUNDEL_RF_STAMPS)/$(1).sha
 	@mkdir -p $(MOUNDEL_RF_BUILD)/logs $(MOUNDEL_RF_BUILD)/reports
-	$(MOUNDEL_RF_ENV) openroad -no_init -no_splash -threads 4 $(5) \
+	$(MOUNDEL_RF_ENV) openroad -no_init -no_splash -threads $(MOUNDEL_RF_THREADS) $(5) \
 	  -log $(MOUNDEL_RF_BUILD)/logs/$(1).log -exit $(MOUNDEL_RF_FLOW)/$(4).tcl
 endef
 
