@@ -9,6 +9,18 @@ read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
 read_constraints
 
+# The clock tree scripts name each buffer's output net after the buffer, and
+# Verilog allows no wire and instance of one name, so those nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed"
+
 # The router's patches are lost once parasitics are extracted, so every
 # view is written first.
 write_db      $build/final.odb

@@ -149,11 +149,11 @@ $(MOUNDEL_RF_B)/final.gds: $(MOUNDEL_RF_STAMPS)/gds.sha
 	  -rd in_def=$(MOUNDEL_RF_B)/final.def \
 	  -rd in_files="$(MOUNDEL_RF_GDS_CELLS) $(MOUNDEL_RF_SLICE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$(MOUNDEL_RF_B)/final.gds.tmp \
+	  -rd out_file=$(MOUNDEL_RF_B)/final.tmp.gds \
 	  -rd tech_file=$(MOUNDEL_RF_B)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(MOUNDEL_RF_B)/logs/gds.log 2>&1 || \
 	  { tail -20 $(MOUNDEL_RF_B)/logs/gds.log; exit 1; }
-	mv $(MOUNDEL_RF_B)/final.gds.tmp $@
+	mv $(MOUNDEL_RF_B)/final.tmp.gds $@
 
 $(MOUNDEL_RF_B)/final.def $(MOUNDEL_RF_B)/final.v: $(MOUNDEL_RF_B)/final.odb
 

@@ -6,6 +6,19 @@ source flow/rf_slice/common.tcl
 load_stage 5_3_fill {slow typical fast}
 
 global_connect
+
+# The clock tree scripts name each buffer's output net after the buffer, and
+# Verilog allows no wire and instance of one name, so those nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed"
+
 save_stage final
 
 # ----------------------------------------------------------------------------
@@ -47,9 +60,9 @@ report_corner_slack $build/reports/6_final.rpt
 
 set report $build/reports/6_final.rpt
 foreach command {
-    {report_clock_latency}
+    {report_clock_skew}
     {report_cell_usage}
-    {report_power}
+    {report_power -corner typical}
 } {
     tee -file $report -append -quiet $command
 }

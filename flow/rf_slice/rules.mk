@@ -249,8 +249,8 @@ $(RF_SLICE_B)/final.gds: $(RF_SLICE_B)/gds.sha
 	  export GDS_ALLOW_EMPTY && \
 	  $(call rf_slice_run,gds,klayout -zz -rd design_name=rf_slice \
 	    -rd in_def=$(RF_SLICE_B)/final.def -rd in_files="$$GDS_FILES" -rd seal_file="" \
-	    -rd out_file=$@.tmp -rd tech_file=$(RF_SLICE_B)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py) && mv $@.tmp $@
+	    -rd out_file=$(RF_SLICE_B)/final.tmp.gds -rd tech_file=$(RF_SLICE_B)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py) && mv $(RF_SLICE_B)/final.tmp.gds $@
 
 $(RF_SLICE_B)/image_routed.sha: $(RF_SLICE_B)/final.odb rf_slice-force
 	@$(RF_SLICE_HASH) $@ $< $(RF_SLICE_FLOW)/image_routed.tcl
