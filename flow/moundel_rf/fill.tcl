@@ -18,9 +18,11 @@ foreach obstruction [$block getObstructions] {
 }
 puts "fill: $released M7 obstructions released"
 
-# Plain fillers only: decap cells placed after routing can break the spacing
-# to the wires beside them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to the wires beside them. Each threshold flavour has an implant of
+# its own, so each gets its own fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -25,7 +25,15 @@ puts "final: $renamed nets renamed"
 # view is written first.
 write_db      $build/final.odb
 write_def     $build/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/final.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
 
 # ----------------------------------------------------------------------------
 # timing on extracted parasitics

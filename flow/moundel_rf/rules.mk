@@ -139,13 +139,13 @@ $(MOUNDEL_RF_STAMPS)/gds.sha: $(MOUNDEL_RF_B)/final.def moundel_rf-force
 	  $(MOUNDEL_RF_FLOW)/rules.mk
 
 # The technology file names its LEFs from the DEF's folder, so it is made
-# beside the DEF.
+# beside the DEF. The checkpoint arrays stay empty, as in the slice's GDS.
 $(MOUNDEL_RF_B)/final.gds: $(MOUNDEL_RF_STAMPS)/gds.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(MOUNDEL_RF_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(MOUNDEL_RF_B)/klayout.lyt --reference-dir $(MOUNDEL_RF_B) \
 	  --lef-files $(abspath $(MOUNDEL_RF_LEFS))
-	klayout -zz -rd design_name=moundel_rf \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=moundel_rf \
 	  -rd in_def=$(MOUNDEL_RF_B)/final.def \
 	  -rd in_files="$(MOUNDEL_RF_GDS_CELLS) $(MOUNDEL_RF_SLICE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" \
