@@ -3,12 +3,13 @@ Moundel-RF runs
 =================
 
 Every run below is at SS (0.63 V, 100 C) with a 1250 ps clock, 38 ps setup and
-8 ps hold uncertainty and 5% derates, with ideal clocks and placement
-parasitics. WNS and hold are the worst setup and hold slacks after the last
-stage reached. Overflow is the global router's estimate in global placement,
-from its last routability iteration. No run has been routed yet, so no DRC
-count exists. A dash marks a figure that the run did not reach or did not
-record.
+8 ps hold uncertainty and 5% derates. WNS and hold are the worst setup and
+hold slacks after the last stage reached, with ideal clocks and placement
+parasitics up to placement, propagated clocks after the tree, and sign-off's
+own extraction for a routed run (hold at FF). Overflow is the global router's
+estimate, in global placement up to run 8 and in global routing after. DRC is
+the count of detailed-router markers that sign-off's routing check found. A
+dash marks a figure that the run did not reach or did not record.
 
 1 rf_slice
 ==========
@@ -30,13 +31,19 @@ run  netlist   entries  stage reached       WNS ps  TNS ps  hold ps  overflow   
 7    RTL       96       3_3_detail_place    +94.3   0.0     +10.8    341.2, target missed    \-   4271 (51%)  8m43s  *Slice placement at 96 and 80 entries*
 8    RTL       80       3_3_detail_place    +214.3  0.0     +10.6    2.86, 83 tiles (0.39%)  \-   3382 (49%)  4m56s  *Slice placement at 96 and 80 entries*
 9    RTL       80       5_1_global_route    +31.6   0.0     +15.1    0, 50.3% usage          \-   \-          \-     *Slice clock tree and global route*
+10   RTL       80       final, GDS          +48.8   0.0     +7.0     0, 46.9% usage          12   3407 (53%)  155m   *Slice storage columns and detailed routing*
 ===  ========  =======  ==================  ======  ======  =======  ======================  ===  ==========  =====  ====================================================
 
 Run 7 differs from run 6 in the placement density only (0.60 in place of 0.55).
 Run 8 synthesized to 26,085 cells, and its core is 302.292 x 22.68 um at 46%
 utilization. Its time is the wall clock of make from synthesis through detailed
 placement. Run 9 took run 8 through the clock tree and global route, and its
-hold figure is the fast corner's, the worst of the two.
+hold figure is the fast corner's, the worst of the two. Run 10 places the
+storage in one column per entry and is the first to reach GDS, on eleven
+threads. Its figures are those of its whole sign-off run, which passed timing
+in both modes at every corner and the DRC deck, and failed routing, LVS, slew,
+clock slew and IR drop (``signoff/pending``). Its time is the wall clock of
+detailed routing, 145 minutes, and ten more for the stages after it.
 
 2 moundel_rf
 ============
@@ -56,21 +63,24 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 7    RTL       365.96 x 23.22  3_3_detail_place  +82.3   0.0     \-       \-                       \-   1176.7    396.0 x 219.2  7m27s  *Runs of the moundel_rf flow through placement*
 8    RTL       302.29 x 23.22  3_3_detail_place  +174.2  0.0     \-       \-                       \-   1143.0    332.3 x 219.2  6m30s  *Runs of the moundel_rf flow through placement*
 9    RTL       302.29 x 23.22  3_3_detail_place  +182.2  0.0     \-       \-                       \-   1307.8    332.3 x 219.2  7m03s  *Top placement on the slice's own view*
+10   RTL       302.29 x 23.22  final, GDS        +34.8   0.0     -76.7    0, 19.6% M7 usage        16   1339.9    332.3 x 219.2  \-     *Top level routing*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
 given, so their timing figures are estimates. Run 8 placed the slice's own
 abstract with the stand-in Liberty. Run 9 placed the slice's own abstract and
 its timing view written from the placed slice (ideal clocks), with one more M7
-pair at the slices' east end; its SLVT share is 15.2%.
+pair at the slices' east end; its SLVT share is 15.2%. Run 10 is the first to
+reach GDS. It was built on the slice's views from its clock-tree stage and
+judged by sign-off with the routed slice's views, so its hold figure (the
+shift mode's, at SS) and its LEF check speak for that mismatch as well. Its
+figures are those of its whole sign-off run, and its wall clock is left out,
+since its stages ran in three attempts.
 
 3 Not run
 =========
 
-No run has finished detailed routing. The slice's first detailed-routing pass
-left 12,444 router violations (*Slice clock tree and global route*), and no
-DRC deck has run, and none has
-reached the views of a routed slice, IR drop, DRC or LVS. Sign-off has judged
-both levels only on the checks that CI runs (lock, design, bench and mutants,
-all passing) and on its early checks of the placed databases. The bench's ten
-runs pass on the RTL and are not counted in these tables.
+Top run 11, the top built on the routed slice's views, was in detailed
+routing when these tables were written, and has no sign-off run. ``make
+signoff`` has not run end to end as one command. The bench's ten runs pass on
+the RTL and on both netlists and are not counted in these tables.
