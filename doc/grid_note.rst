@@ -89,5 +89,60 @@ the workload's power, against its limit of 12.6 mV.
 3 Measured drop
 ===============
 
-The measured drop of each level comes from its sign-off run, which has not
-been made yet. It will be entered here with the run that made it.
+Each level's whole sign-off run measured its static drop at the workload's
+power, with the slice fed at its 28 M6 points per rail and the top at its 70
+bump sites per rail. The results are given in the following table, scaled to
+1.25 times the workload's power for the comparison with the shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 16 36
+
+   * - level
+     - power at the workload
+     - drop, workload
+     - drop, 1.25 x
+     - worst place
+   * - slice (run 10)
+     - 16.7 mW
+     - 0.870% (6.09 mV)
+     - 1.09%, share 0.75%
+     - VSS at the thread 0 array, 7.3 um from the slice's west end
+   * - top (run 10)
+     - 9.1 mW of the top's own cells, slices as their own runs
+     - 2.37% (16.6 mV)
+     - 2.97%, share 2.25%
+     - both rails at the pass-through's north registers under the lane
+
+Both levels miss their shares, and the block's 3% at 1.25 times the peak is
+missed with 4.05%. The hand calculation of section 2 fails in two places.
+
+The slice draws 16.7 mW at the workload, where section 2 assumed 7.9 mW, so
+every figure of that section scales by about 2.1. The worst drop sits at the
+thread 0 array under the first M7 tap, so it is the vertical path from M6 down
+to the arrays' M4 pins, not the M6 run between taps, that binds. The wide M5
+over the arrays (0.504 um at 2.4 um) and the V5 and V4 cuts under it must be
+made denser.
+
+In the top, the worst drop lies under the bus lane, where the 48 um gap
+between the M7 pairs at x = 131 and 181 um leaves the north strip's rows with
+no strap above them for 24 um on each side. The lane's registers in the
+strips and the middle channel need a supply path that does not cross the
+lane's M7 tracks, such as M5 straps along the strips fed from the nearest M7
+pairs.
+
+4 Review findings
+=================
+
+R7 (M7 straps at the bump pitch could not carry the top's current) is met
+outside the lane. Read from the voltage of every supply pin in the top's run,
+the worst drop outside x = 131 to 181 um is 5.11 mV (0.73%) on VSS and 4.49 mV
+on VDD, and the slices' own supply pins see at most 0.98 mV. It stays open
+under the lane, as section 3 gives. R8 (the slice's M6 run between M7 taps)
+is closed, since the slice's worst drop is now at the arrays' via stack and
+not along the M6 straps, but the slice's drop stays over its share for the
+reason given in section 3.
+
+The grid takes 208 of the top's 5,192 M7 tracks (4.0%), more than the 2.6% of
+section 1, because the west column and the slices' east end have M7 pairs of
+their own (``make checks-targets``).

@@ -52,6 +52,14 @@ them.
    * - sign-off configurations
      - ``moundel_rf``, ``rf_slice``, one per level
 
+The RTL is frozen at commit ``71b4444``. The first full pass (slice run 10
+and top run 10) took both levels to GDS and a whole sign-off run, and none of
+its misses called for an RTL change. A later change to the RTL needs a reason
+from a report, a review or a failing test. At the freeze, the slice's
+utilization of 46% gives a slice of 302.292 x 23.22 um, and with the top's
+regions (section 6.2) the die is 332.316 um wide and 219.240 um high, an area
+of 72,857 um2.
+
 2 Pipeline
 ==========
 
@@ -950,6 +958,5 @@ short four-state simulation in which no control output is unknown after reset,
 and the targets that sign-off does not measure (utilization, channel width,
 outline, SLVT share, the tracks that the grid takes, clock insertion across the
 levels and the drop of both levels at 1.25 times the peak power). ``make
-checks`` runs them, and ``make checks-cases`` shows each failing on a bad
-input. Until both levels have final netlists and a whole sign-off run, they run
-on the newest databases and fail on what is missing.
+checks`` runs them on the final netlists and the whole sign-off runs, and
+``make checks-cases`` shows each failing on a bad input.

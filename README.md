@@ -2,7 +2,7 @@
 
 Moundel-RF is the register-pair and quad operand file of a mainframe core, on ASAP7 at 800 MHz. It holds 80 physical entries, each an even and an odd 64-bit half. Every cycle it reads four pairs, writes three pairs with per-half enables, and answers eight pair-ready lookups. It keeps an SEC-DED checkpoint of each SMT thread in sixteen 64 x 28 arrays and passes a 257-bit load-return bus from north to south. It is built as eight hardened bit-slice partitions (`rf_slice`) under a top level (`moundel_rf`).
 
-![Top level after placement](runs/moundel_rf_placed.png)
+![Top level after routing](runs/moundel_rf_routed.png)
 
 The specification is in `doc/`:
 - *Moundel-RF specification* (`doc/specification.rst`): the plan, with floorplan, clocking and budgets;
@@ -13,39 +13,48 @@ The specification is in `doc/`:
 
 ## Status
 
-Nothing is signed off. Both levels are placed. The slice has its clock tree and a global route without overflow, and the rest of the first full pass (detailed routing, GDS, the routed views and the whole sign-off runs of both levels) is in progress. The figures below come from commit `6a8067a` and the runs named in the table; `runs/index.rst` lists every run.
+Nothing is signed off. Both levels have reached GDS and a whole sign-off run (slice run 10 and top run 10), and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit `71b4444`, since the first full pass called for no RTL change. The figures below come from commit `936e673` and the runs named in the table. Top run 10 was built on the slice's early views, written from its clock-tree stage, and signed off with the routed slice's views, so its slack and its LEF check are not yet those of a top built by `make signoff`; `runs/index.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +31.6 ps after global route and repair (propagated clock); top +182.2 ps after placement (ideal clock) | slice run 9, top run 9 |
-| hold at SS and FF | 8 ps uncertainty | slice +32.8 ps (SS) and +15.1 ps (FF) after global route; top not measured | slice run 9 |
+| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +48.8 ps, top +34.8 ps (sign-off, extracted) | slice run 10, top run 10 |
+| hold at SS and FF | 8 ps uncertainty | slice +7.0 ps (FF); top −7.6 ps (FF, func) and −76.7 ps (SS, shift) | slice run 10, top run 10 |
 | read throughput | 4 pairs a cycle | 4.000 | bench `+test=workload` (sign-off bench check) |
 | write throughput | 3 pairs a cycle | 3.000 | same |
 | checkpoint writes | 2 pairs a cycle | 2.000 | same |
 | read latency | at most 4 cycles | 4 | same |
 | pass-through latency | at most 4 cycles | 3 | same |
 | wakeup | lookup to pair-ready | 2 cycles | same |
-| SLVT share | at most 35% | slice 0%, top 19.1% | slice run 8, top run 9 |
-| outline | about 1.5:1, long edge north | 332.3 x 219.2 um, 1.52:1 | top run 9 |
-| slice utilization | 46% at the start | 46.0% at the floorplan, 49% after placement | slice run 8 |
-| channels between partitions | at most 12 um | 1.0 um between slices, 10.2 um middle channel | top run 9 |
-| static IR drop at 1.25 x peak | slice 0.75%, top 2.25% | hand calculation only: 0.30% and 1.3% (`doc/grid_note.rst`) | not measured |
-| DRC, LVS, antennas | clean | not run | |
-| checkpoint BIST on the final netlist | passes | passes on the RTL (`+test=bist`); the netlists are not yet simulated | |
+| checkpoint BIST on the final netlist | passes | passes at both levels (sign-off gatesim, every run from three random starts and from all ones) | slice run 10, top run 10 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
+| SLVT share | at most 35% | slice 0%, top 15.6% | `make checks-targets` on slice run 10, top run 10 |
+| outline | about 1.5:1, long edge north | 332.316 x 219.240 um (72,857 um2), 1.516:1 | top run 10 |
+| slice utilization | 46% at the start | 46.0% at the floorplan, 52.5% routed | slice run 10 |
+| channels between partitions | at most 12 um | 1.164 um between slices, 10.188 um middle channel | top run 10 |
+| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 1.09%, top 2.97%, 4.05% in all | slice run 10, top run 10 |
+| router markers, DRC, LVS | clean | slice: 12 markers, DRC deck clean, 3 shorts; top: 16 markers, 42 DRC markers, 6 shorts, all at the slices' west pins | slice run 10, top run 10 |
+| scan chains | flush on the final netlists | 4 slice chains and 36 top chains flush | `make checks-scan` |
+| control outputs after reset | never unknown | none unknown on the final netlist | `make checks-xprop` |
 
-Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing, mutants above the bars at both levels), the RTL of both levels, constraints by mode, and the flows of both levels through detailed placement with placed timing inside the period. The slice's four scan chains and the top's 36 flush in the project's scan-shift check on the placed netlists, and no control output is unknown after reset in the four-state check.
+Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, and the flows of both levels from RTL to GDS. `make signoff` chains the slice's flow and hand-off views, the top's flow, both sign-off runs and the project's own checks, but it has not yet run end to end as one command: this pass ran its steps one at a time. Timing of the slice closes in both modes at every corner, and its GDS passes the DRC deck.
 
-Open: detailed routing, GDS and the whole sign-off runs of both levels; the top's clock tree and routing; the slice's hand-off views from the routed layout; IR drop, DRC and LVS; the gate-level bench runs. The slice's clock insertion is about 410 ps against the plan's 250 ps, which the top's tree must balance. The project's own checks (`make checks`) run, and fail where the routed pass is missing: clock balance, IR drop and hold in flat timing. Until the whole sign-off runs exist, `signoff/pending` does not exist and no sign-off item is listed as a miss.
+Open, all listed in `signoff/pending`: the west pins of the slice stand too close to its M6 VSS strap, which leaves 12 router markers and 3 shorts in the slice and the spacing markers of the top; slew repair after routing at both levels; clock slew at TT at both levels; IR drop at both levels (the slice draws 16.7 mW against the grid note's 7.9 mW, and the top's rows under the bus lane have no M7 strap); the top's hold misses and unlisted scan crossings; the top's build on the routed slice's views (top run 11 was under way when these figures were taken). The slice's clock insertion (388 ps) is over the plan's 250 ps, and the grid takes 4.0% of the M7 tracks against the grid note's 2.6%.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD, Yosys with read_slang, Verilator and KLayout. `scripts/install.sh` installs the Debian packages that are missing and fails on a missing EDA tool.
 
+## Sign-off
+
+    make signoff
+
+It builds the slice to GDS with its hand-off views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then `make checks`. It takes several hours, most of it in the slice's detailed routing (145 minutes on eleven threads in slice run 10). Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
+
 ## Test command
 
     bash .ci/run
 
-It runs `make ci`: sign-off's lock, design, bench and mutant checks at both levels, the slice flow through global placement with its own floorplan and scan checks (each shown failing on its bad case in `tests/cases/`), the slice's placed timing views, the top's synthesis, and `signoff run --early` at both levels.
+It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at both levels, the slice flow through global placement with its own floorplan and scan checks (each shown failing on its bad case in `tests/cases/`), the slice's placed timing views, the top's synthesis, and `signoff run --early` at both levels.
 
 ## Layout
 
@@ -56,5 +65,5 @@ It runs `make ci`: sign-off's lock, design, bench and mutant checks at both leve
 | `constraints/` | SDC by level and mode |
 | `flow/rf_slice/`, `flow/moundel_rf/` | synthesis settings and the OpenROAD stages of each level |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI, install, stage hashes and the floorplan check |
+| `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check and the project's own checks |
 | `runs/` | run table, run records and pictures |
