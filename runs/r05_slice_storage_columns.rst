@@ -96,3 +96,23 @@ That clearance is too small where four layers of pin wiring meet a strap, and
 the top's router met the same fault from outside (*Top level routing*). The
 next run must keep the west pins clear of the M6 straps by more than a wire's
 spacing and spread them over the free height between the arrays.
+
+Sign-off
+========
+
+The whole sign-off run of slice run 10 met setup and hold in both modes at
+every corner, and the GDS passed the DRC deck. Its worst setup path is the
+gate override into the first group's clock gate::
+
+  Startpoint: cg_override (input port clocked by clk)
+  Endpoint: u_storage.group[0].u_group_gate.u_icg
+                                          1.3090   data arrival time
+                                          1.3578   data required time
+                                          0.0488   slack (MET)
+
+The run failed routing and LVS on the west-pin markers and shorts above, slew
+on 59 pins at SS that no repair after routing has reached (worst 409 ps
+against 320 ps), clock slew at TT on 6 of 1,780 clock pins (64.8 ps against
+60 ps), and IR drop (0.870% against 0.6%, at the thread 0 array), as
+``signoff/pending`` lists. Its figures are recorded in ``runs/signoff.csv``,
+which ``signoff run signoff/rf_slice.toml --record`` writes.

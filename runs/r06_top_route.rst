@@ -81,3 +81,45 @@ are given in the following table.
 
 The top must be built again on the routed slice's views, which the flow does
 when the slice is routed first (``make signoff``). Run 11 does that.
+
+Flat timing
+===========
+
+The project's flat timing check read both final netlists as sign-off wrote
+them, each slice's copy with the slice's own extracted parasitics, and timed
+both modes at SS and FF, one session each (``make checks-flat-timing``). Its
+results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - worst hold path
+   * - func, SS
+     - +32.6
+     - +17.7
+     -
+   * - func, FF
+     - +337.7
+     - +4.8
+     -
+   * - shift, SS
+     - +945.8
+     - −50.8
+     - ``scan_in[33]`` to ``u_scoreboard.ready[57]``, three endpoints
+   * - shift, FF
+     - +1098.9
+     - −22.8
+     - the same three paths
+
+In func mode the flat figures pass where sign-off, which times the slices by
+their Liberty views, found hold 7.6 ps short at FF, so the views are pessimistic
+against the routed slice by at least that much at the slice's inputs. The
+shift-mode misses are on the top's own scan inputs. The flow repairs hold with
+the functional constraints, in which the scan inputs have only a 750 ps bound
+and no input delay, so those paths were never repaired. The same missing
+input delay makes sign-off's crossings check take ``scan_in`` as asynchronous
+in func mode.
