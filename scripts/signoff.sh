@@ -9,23 +9,7 @@ cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-8}
 logs=build/signoff_logs
 mkdir -p "$logs"
-passed=0
-failed=0
-
-# step NAME COMMAND...: runs one step, keeps its log, prints its verdict
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" >"$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name  ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -25 "$logs/$name.log" | sed 's/^/      /'
-  fi
-}
+source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
 # layouts

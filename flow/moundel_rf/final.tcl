@@ -4,22 +4,13 @@
 
 set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/net_names.tcl
 
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
 read_constraints
 
-# The clock tree scripts name each buffer's output net after the buffer, and
-# Verilog allows no wire and instance of one name, so those nets are renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed"
+puts "final: [rename_clashing_nets [ord::get_db_block]] nets renamed"
 
 # The router's patches are lost once parasitics are extracted, so every
 # view is written first.

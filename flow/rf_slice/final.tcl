@@ -3,21 +3,12 @@
 # ============================================================================
 
 source flow/rf_slice/common.tcl
+source flow/common/net_names.tcl
 load_stage 5_3_fill {slow typical fast}
 
 global_connect
 
-# The clock tree scripts name each buffer's output net after the buffer, and
-# Verilog allows no wire and instance of one name, so those nets are renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "final: $renamed nets renamed"
+puts "final: [rename_clashing_nets [ord::get_db_block]] nets renamed"
 
 save_stage final
 
