@@ -4,7 +4,7 @@
 
 set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/../common/net_names.tcl
+source [file dirname [info script]]/../common/final.tcl
 
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
@@ -16,15 +16,7 @@ puts "final: [rename_clashing_nets [ord::get_db_block]] nets renamed"
 # view is written first.
 write_db      $build/final.odb
 write_def     $build/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/final.v
+write_verilog -remove_cells [physical_masters] $build/final.v
 
 # ----------------------------------------------------------------------------
 # timing on extracted parasitics

@@ -114,7 +114,7 @@ $(eval $(call moundel_rf_step,4_2_cts_repair,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,
 $(eval $(call moundel_rf_step,5_1_global_route,$(MOUNDEL_RF_B)/5_1_global_route.odb,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,global_route))
 $(eval $(call moundel_rf_step,5_2_detail_route,$(MOUNDEL_RF_B)/5_2_detail_route.odb,$(MOUNDEL_RF_B)/5_1_global_route.odb,detail_route))
 $(eval $(call moundel_rf_step,5_3_fill,$(MOUNDEL_RF_B)/5_3_fill.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,fill))
-$(eval $(call moundel_rf_step,6_final,$(MOUNDEL_RF_B)/final.odb,$(MOUNDEL_RF_B)/5_3_fill.odb,final,,flow/common/net_names.tcl))
+$(eval $(call moundel_rf_step,6_final,$(MOUNDEL_RF_B)/final.odb,$(MOUNDEL_RF_B)/5_3_fill.odb,final,,flow/common/final.tcl))
 
 # bump sites as the supply sources of sign-off
 $(eval $(call moundel_rf_step,power_sources,$(MOUNDEL_RF_B)/power_sources.toml,$(MOUNDEL_RF_B)/2_5_pdn.odb,power_sources))

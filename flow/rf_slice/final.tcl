@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/rf_slice/common.tcl
-source flow/common/net_names.tcl
+source flow/common/final.tcl
 load_stage 5_3_fill {slow typical fast}
 
 global_connect
@@ -18,16 +18,7 @@ save_stage final
 
 # The DEF is written before extraction, which drops the router's patches.
 write_def $build/final.def
-
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $build/final.v
+write_verilog -remove_cells [physical_masters] $build/final.v
 
 # ----------------------------------------------------------------------------
 # parasitics

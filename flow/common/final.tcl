@@ -1,5 +1,5 @@
 # ============================================================================
-# net_names.tcl    net renaming shared by both levels' final stages
+# final.tcl    final stage procedures shared by both levels
 # ============================================================================
 
 # The clock tree scripts name each buffer's output net after the buffer, and
@@ -13,4 +13,17 @@ proc rename_clashing_nets {block} {
         }
     }
     return $renamed
+}
+
+# Masters with no logic (taps, fillers, end caps), which the netlist leaves out
+proc physical_masters {} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    return $physical
 }
