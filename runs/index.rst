@@ -41,7 +41,7 @@ placement. Run 9 took run 8 through the clock tree and global route, and its
 hold figure is the fast corner's, the worst of the two. Run 10 places the
 storage in one column per entry and is the first to reach GDS, on eleven
 threads. Its figures are those of its whole sign-off run, which passed timing
-in both modes at every corner and the DRC deck, and failed routing, LVS, slew,
+in both modes at every corner and the DRC deck on the windows it drew, and failed routing, LVS, slew,
 clock slew and IR drop (``signoff/pending``). Its time is the wall clock of
 detailed routing, 145 minutes, and ten more for the stages after it.
 

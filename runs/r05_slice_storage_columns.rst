@@ -101,7 +101,9 @@ Sign-off
 ========
 
 The whole sign-off run of slice run 10 met setup and hold in both modes at
-every corner, and the GDS passed the DRC deck. Its worst setup path is the
+every corner. The DRC deck ran on 36 of the GDS's 93 windows, as sign-off drew
+them, and found no marker in the rules that it judges (14,354 markers lie in
+12 rules that stock blocks break too). Its worst setup path is the
 gate override into the first group's clock gate::
 
   Startpoint: cg_override (input port clocked by clk)

@@ -32,12 +32,12 @@ Nothing is signed off. Both levels have reached GDS and a whole sign-off run (sl
 | slice utilization | 46% at the start | 46.0% at the floorplan, 52.5% routed | slice run 10 |
 | channels between partitions | at most 12 um | 1.164 um between slices, 10.188 um middle channel | top run 10 |
 | static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 1.09%, top 2.97%, 4.05% in all | slice run 10, top run 10 |
-| router markers, DRC, LVS | clean | slice: 12 markers, DRC deck clean, 3 shorts; top: 16 markers, 42 DRC markers, 6 shorts, all at the slices' west pins | slice run 10, top run 10 |
+| router markers, DRC, LVS | clean | slice: 12 markers, no judged DRC marker, 3 shorts; top: 16 markers, 42 judged DRC markers, 6 shorts, all at the slices' west pins. The DRC deck ran on the windows that sign-off drew (36 of 93 in the slice, 150 of 748 in the top), and rules that stock blocks also break are not judged | slice run 10, top run 10 |
 | flat timing across the levels | setup and hold met in both modes | func: setup +32.6 ps (SS), hold +4.8 ps (FF); shift: hold −50.8 ps (SS) on three scan inputs | `make checks-flat-timing` on slice run 10, top run 10 |
 | scan chains | flush on the final netlists | 4 slice chains and 36 top chains flush | `make checks-scan` |
 | control outputs after reset | never unknown | none unknown on the final netlist | `make checks-xprop` |
 
-Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, and the flows of both levels from RTL to GDS. `make signoff` chains the slice's flow and hand-off views, the top's flow, both sign-off runs and the project's own checks, but it has not yet run end to end as one command: this pass ran its steps one at a time. Timing of the slice closes in both modes at every corner, and its GDS passes the DRC deck.
+Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, and the flows of both levels from RTL to GDS. `make signoff` chains the slice's flow and hand-off views, the top's flow, both sign-off runs and the project's own checks, but it has not yet run end to end as one command: this pass ran its steps one at a time. Timing of the slice closes in both modes at every corner, and the DRC deck finds no judged marker in the windows of its GDS that sign-off drew.
 
 Open, all listed in `signoff/pending`: the west pins of the slice stand too close to its M6 VSS strap, which leaves 12 router markers and 3 shorts in the slice and the spacing markers of the top; slew repair after routing at both levels; clock slew at TT at both levels; IR drop at both levels (the slice draws 16.7 mW against the grid note's 7.9 mW, and the top's rows under the bus lane have no M7 strap); the top's hold misses on its scan inputs (in sign-off and in flat timing) and at FF in sign-off, and its unlisted scan crossings; the top's build on the routed slice's views (top run 11 was under way when these figures were taken). The slice's clock insertion (388 ps) is over the plan's 250 ps, and the grid takes 4.0% of the M7 tracks against the grid note's 2.6%.
 
