@@ -121,8 +121,9 @@ between the two clocks is needed.
 The block's budgets hold 38 ps of setup and 8 ps of hold uncertainty on each
 clock. The top's tree drives the slices' clock pins and balances them with the
 top's own registers, and each slice's spine has a target insertion delay of
-about 250 ps. The block's insertion delay at the ``clk`` pin is not yet
-measured. Every clock gate inside is an integrated clock gate whose test
+about 250 ps. In the first routed pass the slices' registers lie 564 ps and
+the top's 486 ps behind the ``clk`` pin at SS, and no insertion delay is yet
+signed off. Every clock gate inside is an integrated clock gate whose test
 enable is ``scan_en``, so no clock gating is needed outside.
 
 5 Resets
@@ -296,11 +297,12 @@ The delivered views have the following limits.
   an assumed 1.5 mW. Every timing, power and IR figure that involves the arrays
   is therefore an estimate.
 - The top is timed with the slice's Liberty as a black box. Flat timing across
-  the two levels is the project's own check, which is not yet written.
-- Every timing figure of the top so far rests on a stand-in of the slice's
-  abstract and Liberty, and is an estimate.
-- The clock insertion delay, the power, the IR drop, the timing after routing
-  and the DRC and LVS results are not yet measured.
+  the two levels is the project's own check (``make checks-flat-timing``).
+- The first routed top (top run 10) was built on the slice's views from its
+  clock-tree stage, so its tree is balanced against an early estimate of the
+  slice's insertion delay, 76 ps short of the routed slice's.
+- Both levels' power, IR drop, timing after routing and DRC and LVS results
+  are measured but not signed off (``signoff/pending``).
 - The slice's abstract blocks M1 to M6 over its whole outline. Above the slices
   the top uses M7 for the load-return lane and the supply straps only.
 - The kit has no layout of ``fakeram7_64x28``, so each array is an empty cell

@@ -364,8 +364,11 @@ pins at the slices' west edges and the top's own registers. Each slice's tree
 is a spine along its length on M4 to M6, with a target insertion delay of
 about 250 ps, and the top's tree balances its own registers to the slices'
 mean arrival, because the slice port budgets count from that arrival
-(section 8.2). No clock tree has been built yet, so the insertion delay is not
-yet measured.
+(section 8.2). In slice run 10 the slice's registers lie 362 to 420 ps
+behind its clock pin at SS (388 ps on average, 58 ps of skew), over the
+target, because every storage flop sits behind a group gate and an
+entry-half gate. In top run 10 the top's registers lie 486 ps behind the
+``clk`` pin, with 44 ps of skew (``make checks-targets``).
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``rf_clock_gate``, with the
 test enable tied to ``scan_en``. The gates are given in the following table.
