@@ -64,6 +64,7 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 8    RTL       302.29 x 23.22  3_3_detail_place  +174.2  0.0     \-       \-                       \-   1143.0    332.3 x 219.2  6m30s  *Runs of the moundel_rf flow through placement*
 9    RTL       302.29 x 23.22  3_3_detail_place  +182.2  0.0     \-       \-                       \-   1307.8    332.3 x 219.2  7m03s  *Top placement on the slice's own view*
 10   RTL       302.29 x 23.22  final, GDS        +34.8   0.0     -76.7    0, 19.6% M7 usage        16   1339.9    332.3 x 219.2  \-     *Top level routing*
+11   RTL       302.29 x 23.22  final, GDS        +50.8   0.0     -0.6     0, 19.8% M7 usage        17   \-        332.3 x 219.2  77m    *Top level routing*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -75,12 +76,15 @@ reach GDS. It was built on the slice's views from its clock-tree stage and
 judged by sign-off with the routed slice's views, so its hold figure (the
 shift mode's, at SS) and its LEF check speak for that mismatch as well. Its
 figures are those of its whole sign-off run, and its wall clock is left out,
-since its stages ran in three attempts.
+since its stages ran in three attempts. Run 11 is the top built by the flow on
+the routed slice's views, on six threads, as ``make signoff`` builds it. Its
+figures are the flow's own final report (SS setup, FF hold, with the slice's
+views), and its DRC figure is the detailed router's count, since it has no
+sign-off run yet.
 
 3 Not run
 =========
 
-Top run 11, the top built on the routed slice's views, was in detailed
-routing when these tables were written, and has no sign-off run. ``make
-signoff`` has not run end to end as one command. The bench's ten runs pass on
+Top run 11, the top built on the routed slice's views, reached GDS and has no
+sign-off run. ``make signoff`` has not run end to end as one command. The bench's ten runs pass on
 the RTL and on both netlists and are not counted in these tables.

@@ -80,7 +80,12 @@ are given in the following table.
        constrained, exceptions
 
 The top must be built again on the routed slice's views, which the flow does
-when the slice is routed first (``make signoff``). Run 11 does that.
+when the slice is routed first (``make signoff``). Run 11 did that in 77
+minutes on six threads. Its tree balanced the top's registers (524 ps) against
+the slices' pins (185 ps) plus 324 ps inside, from the routed slice's view, and
+the flow's final report gives +50.8 ps of setup at SS and −0.6 ps of hold at
+FF, with 17 router markers of the same kind as run 10's. It has no sign-off run
+yet.
 
 Flat timing
 ===========

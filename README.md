@@ -39,7 +39,7 @@ Nothing is signed off. Both levels have reached GDS and a whole sign-off run (sl
 
 Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, and the flows of both levels from RTL to GDS. `make signoff` chains the slice's flow and hand-off views, the top's flow, both sign-off runs and the project's own checks, but it has not yet run end to end as one command: this pass ran its steps one at a time. Timing of the slice closes in both modes at every corner, and the DRC deck finds no judged marker in the windows of its GDS that sign-off drew.
 
-Open, all listed in `signoff/pending`: the west pins of the slice stand too close to its M6 VSS strap, which leaves 12 router markers and 3 shorts in the slice and the spacing markers of the top; slew repair after routing at both levels; clock slew at TT at both levels; IR drop at both levels (the slice draws 16.7 mW against the grid note's 7.9 mW, and the top's rows under the bus lane have no M7 strap); the top's hold misses on its scan inputs (in sign-off and in flat timing) and at FF in sign-off, and its unlisted scan crossings; the top's build on the routed slice's views (top run 11 was under way when these figures were taken). The slice's clock insertion (388 ps) is over the plan's 250 ps, and the grid takes 4.0% of the M7 tracks against the grid note's 2.6%.
+Open, all listed in `signoff/pending`: the west pins of the slice stand too close to its M6 VSS strap, which leaves 12 router markers and 3 shorts in the slice and the spacing markers of the top; slew repair after routing at both levels; clock slew at TT at both levels; IR drop at both levels (the slice draws 16.7 mW against the grid note's 7.9 mW, and the top's rows under the bus lane have no M7 strap); the top's hold misses on its scan inputs (in sign-off and in flat timing) and at FF in sign-off, and its unlisted scan crossings; the sign-off run of the top built on the routed slice's views (top run 11 reached GDS, with +50.8 ps of setup and −0.6 ps of hold in the flow's own report, and has no sign-off run yet). The slice's clock insertion (388 ps) is over the plan's 250 ps, and the grid takes 4.0% of the M7 tracks against the grid note's 2.6%.
 
 ## Tools
 
