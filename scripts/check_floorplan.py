@@ -189,7 +189,7 @@ def check_keepouts(block, placed, arrays, settings, um):
                 f"{inst.getName()}, {len(cells)} placed cells inside {' '.join(cells[:3])}")
 
 
-def check_pins(block, arrays, um):
+def check_pins(block, arrays, settings, um):
     die = block.getDieArea()
     low, high = die.yMin(), die.yMax()
     if len(arrays) == 2:
@@ -199,7 +199,16 @@ def check_pins(block, arrays, um):
     supply = [box for net in block.getNets() for wire in net.getSWires()
               for box in wire.getWires() if not box.isVia()]
 
+    # An M6 pin keeps this clearance from every M6 supply strap, and pins on
+    # one layer and edge stand at least this many tracks apart.
+    clearance = round(float(settings["pin_strap_clearance"]) * um)
+    min_tracks = int(settings["pin_min_tracks"])
+    pitches = {layer.getName(): layer.getPitch() for layer in block.getTech().getLayers()
+               if layer.getName() in SIGNAL_PIN_LAYERS}
+
     wrong_side, wrong_layer, outside, unplaced, shorted = [], [], [], [], []
+    near_strap, crowded = [], []
+    centres = {}
     for bterm in block.getBTerms():
         name = bterm.getName()
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
@@ -225,12 +234,31 @@ def check_pins(block, arrays, um):
             if any(strap.getTechLayer() == box.getTechLayer() and overlaps(strap, box)
                    for strap in supply):
                 shorted.append(name)
+            layer = box.getTechLayer().getName()
+            if layer == "M6" and any(
+                    strap.getTechLayer() == box.getTechLayer()
+                    and box.yMax() > strap.yMin() - clearance and box.yMin() < strap.yMax() + clearance
+                    and box.xMax() > strap.xMin() and box.xMin() < strap.xMax()
+                    for strap in supply):
+                near_strap.append(name)
+            centres.setdefault((side, layer), []).append(((box.yMin() + box.yMax()) // 2, name))
+
+    for (side, layer), pins in centres.items():
+        pins.sort()
+        limit = min_tracks * pitches.get(layer, 0)
+        for (y1, first), (y2, second) in zip(pins, pins[1:]):
+            if y2 - y1 < limit:
+                crowded.append(f"{first}/{second}")
 
     verdict("pins: placed", not unplaced, f"{len(unplaced)} without a shape {' '.join(unplaced[:4])}")
     verdict("pins: sides", not wrong_side, f"{len(wrong_side)} on a wrong edge {' '.join(wrong_side[:4])}")
     verdict("pins: layers", not wrong_layer, f"{len(wrong_layer)} off M4 and M6 {' '.join(wrong_layer[:4])}")
     verdict("pins: clear of supply", not shorted,
             f"{len(shorted)} on a supply shape {' '.join(shorted[:4])}")
+    verdict("pins: strap clearance", not near_strap,
+            f"{len(near_strap)} M6 pins within {clearance / um:.3f} um of a strap {' '.join(near_strap[:4])}")
+    verdict("pins: spacing", not crowded,
+            f"{len(crowded)} pairs under {min_tracks} tracks apart {' '.join(crowded[:4])}")
     verdict("pins: west between arrays", not outside,
             f"{len(outside)} outside {low / um:.3f} to {high / um:.3f} um {' '.join(outside[:4])}")
 
@@ -388,7 +416,7 @@ def main():
     check_outline(floorplan, um)
     arrays = check_arrays(placed, um)
     check_keepouts(floorplan, placed, arrays, settings, um)
-    check_pins(placed, arrays, um)
+    check_pins(placed, arrays, settings, um)
     check_scan(placed)
     check_layers(placed, settings)
 

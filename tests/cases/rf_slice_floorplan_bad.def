@@ -7,11 +7,15 @@
 # expect: arrays: pins face east
 # expect: pins: sides
 # expect: pins: clear of supply
+# expect: pins: strap clearance
+# expect: pins: spacing
 # expect: scan: every flop replaced
 #
 # The north array stands in R0, so its pins face west into the die edge.
 # op_data[0] belongs on the east edge and stands on the west one, and
-# wr_data[1] sits on a VDD strap. A plain flop is left among the scan flops.
+# wr_data[1] sits on a VDD strap. op_data[0] and rd_index[0] stand one M4
+# track apart, and rd_index[1] on M6 0.1 um from the strap's edge. A plain
+# flop is left among the scan flops.
 # Only four rows are drawn.
 
 VERSION 5.8 ;
@@ -33,7 +37,7 @@ COMPONENTS 4 ;
 - scan_flop SDFHx1_ASAP7_75t_L + PLACED ( 21114 270 ) N ;
 END COMPONENTS
 
-PINS 5 ;
+PINS 6 ;
 - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
   + LAYER M6 ( 0 -272 ) ( 328374 272 ) + FIXED ( 0 4251 ) N ;
 - op_data[0] + NET op_data[0] + DIRECTION OUTPUT + USE SIGNAL
@@ -44,6 +48,8 @@ PINS 5 ;
   + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 328362 10044 ) N ;
 - wr_data[1] + NET wr_data[1] + DIRECTION INPUT + USE SIGNAL
   + LAYER M6 ( -16 -16 ) ( 16 16 ) + PLACED ( 328358 4240 ) N ;
+- rd_index[1] + NET rd_index[1] + DIRECTION INPUT + USE SIGNAL
+  + LAYER M6 ( 0 -16 ) ( 260 16 ) + PLACED ( 0 4639 ) N ;
 END PINS
 
 SPECIALNETS 1 ;
@@ -51,9 +57,10 @@ SPECIALNETS 1 ;
   + ROUTED M6 544 ( 0 4251 ) ( 328374 4251 ) ;
 END SPECIALNETS
 
-NETS 4 ;
+NETS 5 ;
 - op_data[0] ( PIN op_data[0] ) ;
 - rd_index[0] ( PIN rd_index[0] ) ;
+- rd_index[1] ( PIN rd_index[1] ) ;
 - wr_data[0] ( PIN wr_data[0] ) ;
 - wr_data[1] ( PIN wr_data[1] ) ;
 END NETS
