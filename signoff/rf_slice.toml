@@ -33,26 +33,26 @@ reason = "scan chains are stitched in the flow after placement"
 # ----------------------------------------------------------------------------
 
 # The top's M7 pairs stand over the slice at slice-local x = 7 + 50i um and
-# 5 um inside its east end (the grid note). Each feeds the four M6 straps of
-# its rail, whose centres lie 5.67 um apart.
+# 5 um inside its east end (the grid note). Each feeds the six M6 straps of
+# its rail, whose centres lie 3.78 um apart.
 [power]
 sources.VDD = [
-  ["M6",    7.0,  4.251], ["M6",    7.0,  9.921], ["M6",    7.0, 15.591], ["M6",    7.0, 21.261],
-  ["M6",   57.0,  4.251], ["M6",   57.0,  9.921], ["M6",   57.0, 15.591], ["M6",   57.0, 21.261],
-  ["M6",  107.0,  4.251], ["M6",  107.0,  9.921], ["M6",  107.0, 15.591], ["M6",  107.0, 21.261],
-  ["M6",  157.0,  4.251], ["M6",  157.0,  9.921], ["M6",  157.0, 15.591], ["M6",  157.0, 21.261],
-  ["M6",  207.0,  4.251], ["M6",  207.0,  9.921], ["M6",  207.0, 15.591], ["M6",  207.0, 21.261],
-  ["M6",  257.0,  4.251], ["M6",  257.0,  9.921], ["M6",  257.0, 15.591], ["M6",  257.0, 21.261],
-  ["M6",  297.3,  4.251], ["M6",  297.3,  9.921], ["M6",  297.3, 15.591], ["M6",  297.3, 21.261],
+  ["M6",    7.0,  2.833], ["M6",    7.0,  6.613], ["M6",    7.0, 10.393], ["M6",    7.0, 14.173], ["M6",    7.0, 17.953], ["M6",    7.0, 21.733],
+  ["M6",   57.0,  2.833], ["M6",   57.0,  6.613], ["M6",   57.0, 10.393], ["M6",   57.0, 14.173], ["M6",   57.0, 17.953], ["M6",   57.0, 21.733],
+  ["M6",  107.0,  2.833], ["M6",  107.0,  6.613], ["M6",  107.0, 10.393], ["M6",  107.0, 14.173], ["M6",  107.0, 17.953], ["M6",  107.0, 21.733],
+  ["M6",  157.0,  2.833], ["M6",  157.0,  6.613], ["M6",  157.0, 10.393], ["M6",  157.0, 14.173], ["M6",  157.0, 17.953], ["M6",  157.0, 21.733],
+  ["M6",  207.0,  2.833], ["M6",  207.0,  6.613], ["M6",  207.0, 10.393], ["M6",  207.0, 14.173], ["M6",  207.0, 17.953], ["M6",  207.0, 21.733],
+  ["M6",  257.0,  2.833], ["M6",  257.0,  6.613], ["M6",  257.0, 10.393], ["M6",  257.0, 14.173], ["M6",  257.0, 17.953], ["M6",  257.0, 21.733],
+  ["M6",  297.3,  2.833], ["M6",  297.3,  6.613], ["M6",  297.3, 10.393], ["M6",  297.3, 14.173], ["M6",  297.3, 17.953], ["M6",  297.3, 21.733],
 ]
 sources.VSS = [
-  ["M6",    7.0,  1.416], ["M6",    7.0,  7.086], ["M6",    7.0, 12.756], ["M6",    7.0, 18.426],
-  ["M6",   57.0,  1.416], ["M6",   57.0,  7.086], ["M6",   57.0, 12.756], ["M6",   57.0, 18.426],
-  ["M6",  107.0,  1.416], ["M6",  107.0,  7.086], ["M6",  107.0, 12.756], ["M6",  107.0, 18.426],
-  ["M6",  157.0,  1.416], ["M6",  157.0,  7.086], ["M6",  157.0, 12.756], ["M6",  157.0, 18.426],
-  ["M6",  207.0,  1.416], ["M6",  207.0,  7.086], ["M6",  207.0, 12.756], ["M6",  207.0, 18.426],
-  ["M6",  257.0,  1.416], ["M6",  257.0,  7.086], ["M6",  257.0, 12.756], ["M6",  257.0, 18.426],
-  ["M6",  297.3,  1.416], ["M6",  297.3,  7.086], ["M6",  297.3, 12.756], ["M6",  297.3, 18.426],
+  ["M6",    7.0,  0.943], ["M6",    7.0,  4.723], ["M6",    7.0,  8.503], ["M6",    7.0, 12.283], ["M6",    7.0, 16.063], ["M6",    7.0, 19.843],
+  ["M6",   57.0,  0.943], ["M6",   57.0,  4.723], ["M6",   57.0,  8.503], ["M6",   57.0, 12.283], ["M6",   57.0, 16.063], ["M6",   57.0, 19.843],
+  ["M6",  107.0,  0.943], ["M6",  107.0,  4.723], ["M6",  107.0,  8.503], ["M6",  107.0, 12.283], ["M6",  107.0, 16.063], ["M6",  107.0, 19.843],
+  ["M6",  157.0,  0.943], ["M6",  157.0,  4.723], ["M6",  157.0,  8.503], ["M6",  157.0, 12.283], ["M6",  157.0, 16.063], ["M6",  157.0, 19.843],
+  ["M6",  207.0,  0.943], ["M6",  207.0,  4.723], ["M6",  207.0,  8.503], ["M6",  207.0, 12.283], ["M6",  207.0, 16.063], ["M6",  207.0, 19.843],
+  ["M6",  257.0,  0.943], ["M6",  257.0,  4.723], ["M6",  257.0,  8.503], ["M6",  257.0, 12.283], ["M6",  257.0, 16.063], ["M6",  257.0, 19.843],
+  ["M6",  297.3,  0.943], ["M6",  297.3,  4.723], ["M6",  297.3,  8.503], ["M6",  297.3, 12.283], ["M6",  297.3, 16.063], ["M6",  297.3, 19.843],
 ]
 
 # ----------------------------------------------------------------------------

@@ -3,11 +3,15 @@
 # ============================================================================
 
 source flow/rf_slice/common.tcl
+source flow/common/clock_slew.tcl
 load_stage 4_1_cts {slow fast}
 set_wire_rc -clock -layer $cts_wire_layer
 read_constraints_on_tree -placement
 
 report_corner_slack $build/reports/4_2_before_repair.rpt
+
+# Clock buffers first, so that timing repair sees the tree as it stays.
+repair_clock_slew $clock_slew_bound $clock_slew_buffers
 
 # ----------------------------------------------------------------------------
 # setup at the slow corner, then hold at both

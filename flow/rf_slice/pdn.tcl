@@ -22,7 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # ----------------------------------------------------------------------------
 
-# The M6 straps are the slice's supply pins. Four of each rail run the full
+# The M6 straps are the slice's supply pins. Six of each rail run the full
 # length, VDD and VSS alternating at equal spacing, for the top's M7 to join.
 set m6_pitch [expr {$height / $m6_straps}]
 set m6_spacing [expr {$m6_pitch / 2 - $m6_width}]

@@ -118,7 +118,7 @@ $(eval $(call rf_slice_stage,3_2_scan_chains,3_1_global_place.odb,scan_chains.tc
 $(eval $(call rf_slice_stage,3_3_resize,3_2_scan_chains.odb,resize.tcl))
 $(eval $(call rf_slice_stage,3_4_detail_place,3_3_resize.odb,detail_place.tcl))
 $(eval $(call rf_slice_stage,4_1_cts,3_4_detail_place.odb,cts.tcl))
-$(eval $(call rf_slice_stage,4_2_cts_repair,4_1_cts.odb,cts_repair.tcl))
+$(eval $(call rf_slice_stage,4_2_cts_repair,4_1_cts.odb,cts_repair.tcl,$(RF_SLICE_ROOT)/flow/common/clock_slew.tcl))
 $(eval $(call rf_slice_stage,5_1_global_route,4_2_cts_repair.odb,global_route.tcl))
 $(eval $(call rf_slice_stage,5_2_detail_route,5_1_global_route.odb,detail_route.tcl))
 $(eval $(call rf_slice_stage,5_3_fill,5_2_detail_route.odb,fill.tcl))

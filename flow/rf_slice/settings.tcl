@@ -50,15 +50,26 @@ set tap_distance     25
 # power grid
 # ----------------------------------------------------------------------------
 
+# In slice run 10 (M6 straps 0.544 um, M5 every 5.4 um, array M5 every
+# 2.4 um) the drop reached 0.87% at the arrays and 0.61 to 0.64% midway
+# between the top's M7 pairs, 50 um apart, against 0.6%. Most of it was
+# along the M6 straps and where each array's current gathers into the one
+# strap of its rail above it. M6 takes no strap wider than 0.544 um (the
+# layer's width table), so each rail now has six straps instead of four,
+# which also puts a strap of each rail over more of each array, and the
+# arrays' M5 is twice as dense. The core's M5 pairs stay 5.4 um apart: at
+# 2.7 um their via stacks to the rails took enough M2 to M4 that global
+# routing overflowed in one storage column (slice run 11's first trial).
+
 set rail_width       0.018
 set m5_width         0.12
 set m5_spacing       0.072
 set m5_pitch         5.4
 set m5_offset        0.3
 set m6_width         0.544
-set m6_straps        4
-set array_m5_width   0.504
-set array_m5_pitch   2.4
+set m6_straps        6
+set array_m5_width   0.408
+set array_m5_pitch   1.2
 
 # ----------------------------------------------------------------------------
 # pins
@@ -66,6 +77,12 @@ set array_m5_pitch   2.4
 
 set pin_layers       {M4 M6}
 set pin_clearance    0.1
+# Pins stand at least two tracks apart. In slice run 10 they stood one track
+# apart, and M6 pins 0.1 um from the M6 supply straps: the router left 12
+# markers and 3 shorts there, and the top 16 markers more. No M6 pin now
+# comes closer to a strap than this.
+set pin_min_tracks   2
+set pin_strap_clearance 0.3
 set west_ports       {clk rst_n scan_* cg_override rd_* cp_* ck_read ck_thread ck_row* bist_*}
 set east_ports       {wr_* op_* ck_error*}
 
@@ -103,6 +120,9 @@ set cts_leaf_reach      30
 
 set post_cts_setup_margin 20
 set hold_margin           15
+# at the slow corner, for 60 ps at the typical one (flow/common/clock_slew.tcl)
+set clock_slew_bound      60
+set clock_slew_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # routing
@@ -116,6 +136,8 @@ set hold_margin           15
 set grt_adjustments  {M2 0.30 M3 0.25 M4 0.05 M5 0.25 M6 0.05}
 set grt_iterations   50
 set post_route_setup_margin 10
+set grt_slew_margin  20
+set grt_cap_margin   20
 # The router stops after six passes, so that the stage ends in a bounded time
 # however many violations are left.
 set drt_end_iteration 6
