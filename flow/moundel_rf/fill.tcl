@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_stage 5_2_detail_route
+read_stage 5_3_eco
 
 set block [ord::get_db_block]
 
@@ -26,4 +26,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 
-write_stage 5_3_fill
+write_stage 5_4_fill

@@ -6,7 +6,7 @@ set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/final.tcl
 
-read_db $build/5_3_fill.odb
+read_db $build/5_4_fill.odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -110,11 +110,12 @@ $(eval $(call moundel_rf_step,3_2_scan_chains,$(MOUNDEL_RF_B)/3_2_scan_chains.od
 $(eval $(call moundel_rf_step,3_3_repair,$(MOUNDEL_RF_B)/3_3_repair.odb,$(MOUNDEL_RF_B)/3_2_scan_chains.odb,repair))
 $(eval $(call moundel_rf_step,3_4_detail_place,$(MOUNDEL_RF_B)/3_4_detail_place.odb,$(MOUNDEL_RF_B)/3_3_repair.odb,detail_place))
 $(eval $(call moundel_rf_step,4_1_cts,$(MOUNDEL_RF_B)/4_1_cts.odb,$(MOUNDEL_RF_B)/3_4_detail_place.odb,cts))
-$(eval $(call moundel_rf_step,4_2_cts_repair,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,$(MOUNDEL_RF_B)/4_1_cts.odb,cts_repair))
+$(eval $(call moundel_rf_step,4_2_cts_repair,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,$(MOUNDEL_RF_B)/4_1_cts.odb,cts_repair,,flow/common/clock_slew.tcl))
 $(eval $(call moundel_rf_step,5_1_global_route,$(MOUNDEL_RF_B)/5_1_global_route.odb,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,global_route))
 $(eval $(call moundel_rf_step,5_2_detail_route,$(MOUNDEL_RF_B)/5_2_detail_route.odb,$(MOUNDEL_RF_B)/5_1_global_route.odb,detail_route))
-$(eval $(call moundel_rf_step,5_3_fill,$(MOUNDEL_RF_B)/5_3_fill.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,fill))
-$(eval $(call moundel_rf_step,6_final,$(MOUNDEL_RF_B)/final.odb,$(MOUNDEL_RF_B)/5_3_fill.odb,final,,flow/common/final.tcl))
+$(eval $(call moundel_rf_step,5_3_eco,$(MOUNDEL_RF_B)/5_3_eco.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,eco,,flow/moundel_rf/eco_extract.tcl flow/common/eco.tcl))
+$(eval $(call moundel_rf_step,5_4_fill,$(MOUNDEL_RF_B)/5_4_fill.odb,$(MOUNDEL_RF_B)/5_3_eco.odb,fill))
+$(eval $(call moundel_rf_step,6_final,$(MOUNDEL_RF_B)/final.odb,$(MOUNDEL_RF_B)/5_4_fill.odb,final,,flow/common/final.tcl))
 
 # bump sites as the supply sources of sign-off
 $(eval $(call moundel_rf_step,power_sources,$(MOUNDEL_RF_B)/power_sources.toml,$(MOUNDEL_RF_B)/2_5_pdn.odb,power_sources))

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/rf_slice/common.tcl
-load_stage 5_2_detail_route
+load_stage 5_3_eco
 
 # Plain fillers only. Decap cells carry M1 shapes that can break spacing to
 # the routed wires.
@@ -11,4 +11,4 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-save_stage 5_3_fill
+save_stage 5_4_fill

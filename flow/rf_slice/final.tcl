@@ -4,7 +4,7 @@
 
 source flow/rf_slice/common.tcl
 source flow/common/final.tcl
-load_stage 5_3_fill {slow typical fast}
+load_stage 5_4_fill {slow typical fast}
 
 global_connect
 

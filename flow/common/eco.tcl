@@ -1,0 +1,95 @@
+# ============================================================================
+# eco.tcl    procedures of the slew repair on a routed database
+# ============================================================================
+
+# Slew and capacitance misses that the loaded parasitics give
+proc eco_electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# eco_freeze BLOCK: each instance's master and each signal net's pins, for
+# eco_touched_nets; placed cells are locked, so that detailed placement moves
+# only the cells that the repair adds or resizes.
+proc eco_freeze {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins [$net getName] [eco_net_pins $net]
+    }
+    return [list $masters $pins]
+}
+
+proc eco_unlock {block} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# eco_release_touched BLOCK FROZEN: the wires of every signal net whose pins
+# changed, or that reaches a new or resized cell, are destroyed, so that the
+# routers route those nets again. Returns their number.
+proc eco_release_touched {block frozen} {
+    lassign $frozen masters pins
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [eco_net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [dict size $touched]
+}
+
+# eco_repair SLEW_MARGIN CAP_MARGIN: repair_design on the loaded parasitics,
+# the new and resized cells legalised around the locked ones, and the
+# changed nets routed again globally; the caller sets the routing layers
+# first and runs the detailed router after.
+proc eco_repair {slew_margin cap_margin} {
+    set block [ord::get_db_block]
+    set frozen [eco_freeze $block]
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    detailed_placement
+    eco_unlock $block
+    check_placement
+    puts "eco: [eco_release_touched $block $frozen] nets to route again"
+    global_connect
+    global_route -end_incremental
+}

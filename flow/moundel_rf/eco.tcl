@@ -1,0 +1,69 @@
+# ============================================================================
+# eco.tcl    slew repair on the routed top
+# ============================================================================
+
+# Global routing's parasitics undercount the routed wires (top run 10 ended
+# with 394 pins over the 320 ps slew limit at SS). The routed wires are
+# extracted, repair_design runs on them, and only the nets that it changed
+# are routed again. With no slew or capacitance miss the database passes
+# through unchanged.
+
+set stage_corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/eco.tcl
+
+# The repair aims at 85% of each limit, since rerouting the changed nets
+# moves their slews a little.
+set eco_slew_margin 15
+set eco_cap_margin  15
+
+read_stage 5_2_detail_route
+
+# ----------------------------------------------------------------------------
+# parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+set log $build/logs/5_3_eco_extract.log
+if {[catch {exec openroad -no_init -no_splash -threads [thread_count] -exit \
+        [file dirname [info script]]/eco_extract.tcl >& $log} message]} {
+    error "eco: extraction failed, see $log: $message"
+}
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+foreach corner $stage_corners {
+    read_spef -corner $corner $build/5_3_eco.spef
+}
+
+set before [eco_electrical_misses]
+file delete $build/reports/5_3_before_eco.rpt
+report_stage_timing $build/reports/5_3_before_eco.rpt
+puts "eco: $before slew and capacitance misses on the routed wires"
+if {$before == 0} {
+    write_stage 5_3_eco
+    return
+}
+
+# ----------------------------------------------------------------------------
+# repair
+# ----------------------------------------------------------------------------
+
+# The global router's layers and adjustments as at global routing, with the
+# M7 obstructions over the slices still in place.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+eco_repair $eco_slew_margin $eco_cap_margin
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $build/reports/5_3_eco_drc.rpt \
+  -droute_end_iter 7 \
+  -verbose 1
+
+if {![design_is_routed]} {
+  error "some nets are left unrouted"
+}
+
+write_stage 5_3_eco

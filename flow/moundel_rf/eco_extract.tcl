@@ -1,0 +1,13 @@
+# ============================================================================
+# eco_extract.tcl    parasitics of the routed top for the ECO stage
+# ============================================================================
+
+# A session of its own, since extraction drops the router's patches from the
+# database in memory, and the ECO stage saves the database it reads.
+
+source [file dirname [info script]]/setup.tcl
+
+read_stage 5_2_detail_route
+set_parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef

@@ -1,0 +1,13 @@
+# ============================================================================
+# eco_extract.tcl    parasitics of the routed slice for the ECO stage
+# ============================================================================
+
+# A session of its own, since extraction drops the router's patches from the
+# database in memory, and the ECO stage saves the database it reads.
+
+source flow/rf_slice/common.tcl
+load_stage 5_2_detail_route
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform(RCX_RULES)
+write_spef $build/5_3_eco.spef
