@@ -99,11 +99,17 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # ----------------------------------------------------------------------------
 
 # The scan ports carry no data in this mode, and the port budgets give them
-# none. Their paths are bounded to 750 ps, the 60% of the core period that
+# none. The inputs are timed against clk like the other west inputs, with
+# the 40% of the period outside that the shift mode gives them, so that
+# their paths have a clock in this mode too and get hold repair in the flow
+# (top run 10 had none: its scan inputs missed hold by 76.7 ps in shift
+# mode). The outputs are bounded to 750 ps, the 60% of the core period that
 # the shift mode's 40% outside leaves inside. The bound counts from the
 # launching register's clock pin, since a slice's chain starts behind its
 # own insertion delay, which no outside budget sees.
-set_max_delay 750 -ignore_clock_latency -from [get_ports scan_in*]
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core -max 500 $scan_inputs
+set_input_delay {*}$core -min 0   $scan_inputs
 set_max_delay 750 -ignore_clock_latency -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -64,7 +64,9 @@ proc delay_sinks {iterms name count} {
     incr y [expr {$py / [llength $iterms]}]
   }
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::balance_buffer] $name$index]
+    # The last buffer drives the whole group.
+    set master [expr {$index == $count - 1 ? $::balance_driver : $::balance_buffer}]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name$index]
     set output [odb::dbNet_create $::block $name$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -179,7 +181,10 @@ foreach half {south north} group [list [lrange $slice_pins 0 3] [lrange $slice_p
 # ----------------------------------------------------------------------------
 
 # Clusters of at most 16 sinks within 30 um, each on a BUFx12f, keep the
-# leaves of the west column from driving 30 registers over a long wire. The
+# leaves of the west column from driving 30 registers over a long wire.
+# Buffers stand at most 30 um apart on the way: at 50 um, two nets of the
+# register tree reached 130 ps of slew at SS (a trial of the top on the
+# routed slice run 10's views). The
 # nets behind the clock gates are named, since a listed tree stops at a gate.
 clock_tree_synthesis \
   -clk_nets {clock_registers clock_east u_passthrough.north_clock u_passthrough.middle_clock
@@ -190,7 +195,7 @@ clock_tree_synthesis \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 30 \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
-  -distance_between_buffers 50 \
+  -distance_between_buffers 30 \
   -repair_clock_nets
 
 detailed_placement

@@ -4,6 +4,7 @@
 
 set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/clock_slew.tcl
 
 read_db $build/4_1_cts.odb
 
@@ -17,6 +18,9 @@ estimate_parasitics -placement
 
 file delete $build/reports/4_2_before_repair.rpt $build/reports/4_2_cts_repair.rpt
 report_stage_timing $build/reports/4_2_before_repair.rpt
+
+# Clock buffers first, so that timing repair sees the tree as it stays.
+repair_clock_slew $clock_slew_bound $clock_slew_buffers
 
 # ----------------------------------------------------------------------------
 # setup at the slow corner, then hold at both

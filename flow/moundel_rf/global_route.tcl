@@ -76,7 +76,9 @@ report_stage_timing $build/reports/5_1_before_repair.rpt
 # repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design
+# Routing lengthens nets beyond the global routes (top run 10 ended with 394
+# pins over the slew limit at SS), so the repair aims at 80% of each limit.
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \

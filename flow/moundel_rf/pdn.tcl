@@ -37,8 +37,14 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
+# Under the lane, the rows of the strips are 24 um from the nearest M7 pair,
+# and the M6 straps carry their current that far: with M6 straps of 0.288 um
+# every 4.32 um, top run 10 dropped 2.37% at the pass-through's north
+# registers there against 0.73% elsewhere. M6 holds almost no signal at the
+# top (3.5% of its tracks after global routing in top run 10), so its straps
+# are now the widest the layer allows, twice as often.
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.54
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 2.16 -offset 0.54
 
 # ----------------------------------------------------------------------------
 # M7: pairs at the bump pitch over the slices, and over the side regions

@@ -285,6 +285,10 @@ proc clock_balance {} {
 # The slice branch and the register tree are balanced with small buffers,
 # to within about half of one's delay.
 set balance_buffer      BUFx2_ASAP7_75t_L
+# the last buffer of a leaf trim, which drives up to 16 registers: on a
+# BUFx2 they saw up to 97 ps of clock slew at SS (a trial of the top on the
+# routed slice run 10's views, after the tree)
+set balance_driver      BUFx6f_ASAP7_75t_L
 set balance_stage_delay 21.0
 set balance_tolerance   8.0
 set leaf_tolerance    12.0
@@ -328,8 +332,15 @@ proc report_stage_timing {report} {
 # repair margins after the tree
 # ----------------------------------------------------------------------------
 
-# Hold is repaired 10 ps past zero, since routing and extraction move it.
+# Hold is repaired 15 ps past zero, since routing and extraction move it
+# (top run 11 ended 0.6 ps short at FF after a repair 10 ps past zero).
 set setup_margin        0
-set hold_margin         10
+set hold_margin         15
+set grt_slew_margin     20
+set grt_cap_margin      20
+# Clock buffers are sized up while a load's slew exceeds this at the slow
+# corner, for 60 ps at the typical one (flow/common/clock_slew.tcl).
+set clock_slew_bound    60
+set clock_slew_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set hold_buffer_percent 60
 set hold_cells          {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
