@@ -585,7 +585,8 @@ The slice has its signal pins on the west and east edges only, on M4 and M6,
 and its supply pins on M6. The 120 west pins lie between the two arrays, from
 6.37 to 16.85 um above the slice's lower edge. The 144 east pins (``wr_``,
 ``op_data``, ``ck_error``) use the whole edge. Each bus stays together and in
-bit order.
+bit order along its edge. Pins on one layer stand at least two tracks apart,
+and no M6 pin comes within 0.3 um of an M6 supply strap.
 
 6.4 Checkpoint arrays
 ---------------------
@@ -636,7 +637,8 @@ lower-left corner, VDD where *i* + *j* is even, which gives 28 bump sites
 (14 per rail) on the outline of section 6.2. M9 pairs at 25 um and M8 pairs of
 2 um, two over each slice and one over each strip and the channel, run out to
 the die edges. M7 pairs at x = 31 + 50\ *i* are the only vertical path to the
-slices, whose supply pins are about 2 um of M6 per rail along their length.
+slices, whose supply pins are six M6 straps of 0.544 um per rail (3.26 um)
+along their length.
 The static drop is limited to 3% per rail at 1.25 times the peak workload's
 power, shared as 0.75% for the slice and 2.25% for the top, which sign-off
 checks at the workload's power as 0.6% and 1.8%.

@@ -7,33 +7,34 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+# the slice's run, beside the top's flow (ten threads)
+side_jobs=${SIGNOFF_SIDE_JOBS:-5}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs, as after a change
+# that moves the figures (signoff help project, record).
+record=""
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=--record
 logs=build/signoff_logs
 mkdir -p "$logs"
 source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
-# layouts
+# layouts, sign-off runs and the project's own checks
 # ----------------------------------------------------------------------------
 
-# The top reads the routed slice's views, so the slice comes first.
-step build_rf_slice    make rf_slice-handoff
-step build_moundel_rf  make moundel_rf-final
-
-# ----------------------------------------------------------------------------
-# sign-off, slice first, since the top's levels check reads its verdict
-# ----------------------------------------------------------------------------
-
-step signoff_rf_slice   signoff run signoff/rf_slice.toml -j "$jobs"
-step signoff_moundel_rf signoff run signoff/moundel_rf.toml -j "$jobs"
+# The top reads the routed slice's views, so the slice comes first. The
+# slice's sign-off run then goes side by side with the top's flow, and the
+# project's own checks on the final netlists with the top's sign-off run,
+# which reads the slice's verdict for its levels check. The targets check
+# reads both sign-off runs' IR figures, so it comes last.
+step build_rf_slice make rf_slice-handoff
+together build_moundel_rf make moundel_rf-final -- \
+  signoff_rf_slice signoff run signoff/rf_slice.toml -j "$side_jobs" $record
+together signoff_moundel_rf signoff run signoff/moundel_rf.toml -j "$jobs" $record -- \
+  checks_netlists make checks-scan checks-xprop checks-flat-timing
+step checks_targets make checks-targets
 for level in rf_slice moundel_rf; do
   grep -h '^SIGNOFF ' "$logs/signoff_$level.log" | tail -1
 done
-
-# ----------------------------------------------------------------------------
-# the project's own checks
-# ----------------------------------------------------------------------------
-
-step checks make checks
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -78,7 +78,7 @@ proc eco_release_touched {block frozen} {
 }
 
 # eco_repair SLEW_MARGIN CAP_MARGIN: repair_design on the loaded parasitics,
-# the new and resized cells legalised around the locked ones, and the
+# the new and resized cells legalised around the others, locked, and the
 # changed nets routed again globally; the caller sets the routing layers
 # first and runs the detailed router after.
 proc eco_repair {slew_margin cap_margin} {
@@ -86,6 +86,14 @@ proc eco_repair {slew_margin cap_margin} {
     set frozen [eco_freeze $block]
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    # A resized cell must move too, since it may now overlap its neighbours.
+    set masters [lindex $frozen 0]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"
+            && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     detailed_placement
     eco_unlock $block
     check_placement

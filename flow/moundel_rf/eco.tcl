@@ -11,6 +11,7 @@
 set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/eco.tcl
+source [file dirname [info script]]/../common/final.tcl
 
 # The repair aims at 85% of each limit, since rerouting the changed nets
 # moves their slews a little.
@@ -18,6 +19,7 @@ set eco_slew_margin 15
 set eco_cap_margin  15
 
 read_stage 5_2_detail_route
+puts "eco: [rename_clashing_nets [ord::get_db_block]] nets renamed"
 
 # ----------------------------------------------------------------------------
 # parasitics of the routed wires

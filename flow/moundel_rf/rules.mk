@@ -8,7 +8,7 @@ MOUNDEL_RF_STAMPS = $(MOUNDEL_RF_BUILD)/stamps
 MOUNDEL_RF_HASH   = scripts/stage_hash.sh
 
 # Results repeat exactly only at one thread count.
-MOUNDEL_RF_THREADS ?= 6
+MOUNDEL_RF_THREADS ?= 10
 
 # ----------------------------------------------------------------------------
 # inputs
@@ -113,7 +113,7 @@ $(eval $(call moundel_rf_step,4_1_cts,$(MOUNDEL_RF_B)/4_1_cts.odb,$(MOUNDEL_RF_B
 $(eval $(call moundel_rf_step,4_2_cts_repair,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,$(MOUNDEL_RF_B)/4_1_cts.odb,cts_repair,,flow/common/clock_slew.tcl))
 $(eval $(call moundel_rf_step,5_1_global_route,$(MOUNDEL_RF_B)/5_1_global_route.odb,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,global_route))
 $(eval $(call moundel_rf_step,5_2_detail_route,$(MOUNDEL_RF_B)/5_2_detail_route.odb,$(MOUNDEL_RF_B)/5_1_global_route.odb,detail_route))
-$(eval $(call moundel_rf_step,5_3_eco,$(MOUNDEL_RF_B)/5_3_eco.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,eco,,flow/moundel_rf/eco_extract.tcl flow/common/eco.tcl))
+$(eval $(call moundel_rf_step,5_3_eco,$(MOUNDEL_RF_B)/5_3_eco.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,eco,,flow/moundel_rf/eco_extract.tcl flow/common/eco.tcl flow/common/final.tcl))
 $(eval $(call moundel_rf_step,5_4_fill,$(MOUNDEL_RF_B)/5_4_fill.odb,$(MOUNDEL_RF_B)/5_3_eco.odb,fill))
 $(eval $(call moundel_rf_step,6_final,$(MOUNDEL_RF_B)/final.odb,$(MOUNDEL_RF_B)/5_4_fill.odb,final,,flow/common/final.tcl))
 

@@ -11,7 +11,9 @@
 
 source flow/rf_slice/common.tcl
 source flow/common/eco.tcl
+source flow/common/final.tcl
 load_stage 5_2_detail_route {slow fast}
+puts "eco: [rename_clashing_nets [ord::get_db_block]] nets renamed"
 
 # The repair aims at 85% of each limit, since rerouting the changed nets
 # moves their slews a little. They are set here, so that a change to them

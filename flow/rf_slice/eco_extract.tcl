@@ -6,7 +6,12 @@
 # database in memory, and the ECO stage saves the database it reads.
 
 source flow/rf_slice/common.tcl
+source flow/common/final.tcl
 load_stage 5_2_detail_route
+
+# The SPEF names nets that share a buffer's name as that buffer's pins, so
+# they are renamed first, as in the ECO stage itself.
+rename_clashing_nets [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(RCX_RULES)

@@ -121,7 +121,7 @@ $(eval $(call rf_slice_stage,4_1_cts,3_4_detail_place.odb,cts.tcl))
 $(eval $(call rf_slice_stage,4_2_cts_repair,4_1_cts.odb,cts_repair.tcl,$(RF_SLICE_ROOT)/flow/common/clock_slew.tcl))
 $(eval $(call rf_slice_stage,5_1_global_route,4_2_cts_repair.odb,global_route.tcl))
 $(eval $(call rf_slice_stage,5_2_detail_route,5_1_global_route.odb,detail_route.tcl))
-$(eval $(call rf_slice_stage,5_3_eco,5_2_detail_route.odb,eco.tcl,$(RF_SLICE_FLOW)/eco_extract.tcl $(RF_SLICE_ROOT)/flow/common/eco.tcl))
+$(eval $(call rf_slice_stage,5_3_eco,5_2_detail_route.odb,eco.tcl,$(RF_SLICE_FLOW)/eco_extract.tcl $(RF_SLICE_ROOT)/flow/common/eco.tcl $(RF_SLICE_ROOT)/flow/common/final.tcl))
 $(eval $(call rf_slice_stage,5_4_fill,5_3_eco.odb,fill.tcl))
 $(eval $(call rf_slice_stage,final,5_4_fill.odb,final.tcl,$(RF_SLICE_ROOT)/flow/common/final.tcl))
 
