@@ -4,7 +4,9 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_stage 5_3_eco
+# after the slew-repair ECO, or after detailed routing where the flow
+# leaves the ECO out (MOUNDEL_RF_ECO in rules.mk)
+read_stage $::env(MOUNDEL_RF_FILL_FROM)
 
 set block [ord::get_db_block]
 

@@ -3,7 +3,9 @@
 # ============================================================================
 
 source flow/rf_slice/common.tcl
-load_stage 5_3_eco
+# after the slew-repair ECO, or after detailed routing where the flow
+# leaves the ECO out (RF_SLICE_ECO in rules.mk)
+load_stage $::env(RF_SLICE_FILL_FROM)
 
 # Plain fillers only. Decap cells carry M1 shapes that can break spacing to
 # the routed wires.

@@ -121,8 +121,12 @@ $(eval $(call rf_slice_stage,4_1_cts,3_4_detail_place.odb,cts.tcl))
 $(eval $(call rf_slice_stage,4_2_cts_repair,4_1_cts.odb,cts_repair.tcl,$(RF_SLICE_ROOT)/flow/common/clock_slew.tcl))
 $(eval $(call rf_slice_stage,5_1_global_route,4_2_cts_repair.odb,global_route.tcl))
 $(eval $(call rf_slice_stage,5_2_detail_route,5_1_global_route.odb,detail_route.tcl))
+# The slew-repair ECO (5_3_eco) has not yet finished a run on a routed slice,
+# so fill follows detailed routing unless RF_SLICE_ECO=1 puts it in.
+RF_SLICE_ECO ?= 0
+export RF_SLICE_FILL_FROM := $(if $(filter 1,$(RF_SLICE_ECO)),5_3_eco,5_2_detail_route)
 $(eval $(call rf_slice_stage,5_3_eco,5_2_detail_route.odb,eco.tcl,$(RF_SLICE_FLOW)/eco_extract.tcl $(RF_SLICE_ROOT)/flow/common/eco.tcl $(RF_SLICE_ROOT)/flow/common/final.tcl))
-$(eval $(call rf_slice_stage,5_4_fill,5_3_eco.odb,fill.tcl))
+$(eval $(call rf_slice_stage,5_4_fill,$(RF_SLICE_FILL_FROM).odb,fill.tcl))
 $(eval $(call rf_slice_stage,final,5_4_fill.odb,final.tcl,$(RF_SLICE_ROOT)/flow/common/final.tcl))
 
 rf_slice-floorplan: $(RF_SLICE_B)/2_6_pins.odb
