@@ -84,7 +84,8 @@ proc eco_release_touched {block frozen} {
 proc eco_repair {slew_margin cap_margin} {
     set block [ord::get_db_block]
     set frozen [eco_freeze $block]
-    global_route -start_incremental
+    # allowed as at global routing, or the router stops on GRT-0232
+    global_route -start_incremental -allow_congestion
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     # A resized cell must move too, since it may now overlap its neighbours.
     set masters [lindex $frozen 0]

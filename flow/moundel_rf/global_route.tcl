@@ -84,8 +84,11 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -max_buffer_percent $hold_buffer_percent -verbose
 
-# Legal places for the new cells, and routes for the nets they touch
-global_route -start_incremental
+# Legal places for the new cells, and routes for the nets they touch. The
+# incremental router stops on congestion (GRT-0232) unless it is allowed at
+# the start, as the first routing allows it: a trial of this flow on the
+# placed slice's views stopped there with 24 tiles of overflow.
+global_route -start_incremental -allow_congestion
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
