@@ -44,14 +44,21 @@ strap.
      - the only path from M8 to the slices; a 48 um gap holds the bus lane
    * - M6
      - horizontal
-     - 4 x 0.544 um per rail, spread at 5.67 um over the slice's height
-     - 72 of 354 in the slice (20%)
-     - the slice's supply pins, the slice's length
-   * - M5, M1
-     - vertical, rails
-     - as the slice flow sets them, wide M5 over the arrays
+     - slice: 6 x 0.544 um per rail, a rail's straps 3.78 um apart; top
+       regions: 0.544 um per rail, pairs at 2.16 um
+     - 108 of 354 in the slice (31%)
+     - the slice's supply pins, the slice's length; the top's rows
+   * - M5
+     - vertical
+     - slice: 0.408 um at 1.2 um over the arrays, 0.12 um at 5.4 um over
+       the core; top regions: 0.12 um at 2.16 um
      -
-     - cell rails and the arrays' M4 pins
+     - the arrays' M4 pins, the cell rails
+   * - M1
+     - rails
+     - the cell rows' own
+     -
+     - cells
 
 2 Hand calculation
 ==================

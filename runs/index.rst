@@ -32,6 +32,7 @@ run  netlist   entries  stage reached       WNS ps  TNS ps  hold ps  overflow   
 8    RTL       80       3_3_detail_place    +214.3  0.0     +10.6    2.86, 83 tiles (0.39%)  \-   3382 (49%)  4m56s  *Slice placement at 96 and 80 entries*
 9    RTL       80       5_1_global_route    +31.6   0.0     +15.1    0, 50.3% usage          \-   \-          \-     *Slice clock tree and global route*
 10   RTL       80       final, GDS          +48.8   0.0     +7.0     0, 46.9% usage          12   3407 (53%)  155m   *Slice storage columns and detailed routing*
+11   RTL       80       final, GDS          +12.2   0.0     +4.8     0, 48.2% usage          10   3399 (52%)  230m   *First full pass from a clean build*
 ===  ========  =======  ==================  ======  ======  =======  ======================  ===  ==========  =====  ====================================================
 
 Run 7 differs from run 6 in the placement density only (0.60 in place of 0.55).
@@ -44,6 +45,12 @@ threads. Its figures are those of its whole sign-off run, which passed timing
 in both modes at every corner and the DRC deck on the windows it drew, and failed routing, LVS, slew,
 clock slew and IR drop (``signoff/pending``). Its time is the wall clock of
 detailed routing, 145 minutes, and ten more for the stages after it.
+Run 11 is the first that ``make signoff`` built from an empty build folder:
+its pins stand on every other track and 0.3 um clear of the M6 straps, its
+grid has six M6 straps a rail, and global routing repairs slew with a margin.
+Its figures are those of its whole sign-off run, and its time is the wall
+clock of make from synthesis through the hand-off views (restarted once at
+its floorplan, with synthesis kept), 215 minutes of it in detailed routing.
 
 2 moundel_rf
 ============
