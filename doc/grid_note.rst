@@ -97,9 +97,12 @@ the workload's power, against its limit of 12.6 mV.
 ===============
 
 Each level's whole sign-off run measured its static drop at the workload's
-power, with the slice fed at its 28 M6 points per rail and the top at its 70
-bump sites per rail. The results are given in the following table, scaled to
-1.25 times the workload's power for the comparison with the shares.
+power, with the slice fed at its 42 M6 points per rail (seven taps, six
+straps) and the top at its 70 bump sites per rail. The results are given in
+the following table, scaled to 1.25 times the workload's power for the
+comparison with the shares. Slice run 10 and top run 10 had the earlier grid
+(four M6 straps a rail in the slice, the arrays' M5 at 0.504 um every 2.4 um,
+the top's M6 at 0.288 um every 4.32 um).
 
 .. list-table::
    :header-rows: 1
@@ -115,40 +118,55 @@ bump sites per rail. The results are given in the following table, scaled to
      - 0.870% (6.09 mV)
      - 1.09%, share 0.75%
      - VSS at the thread 0 array, 7.3 um from the slice's west end
+   * - slice (run 11)
+     - 16.7 mW
+     - 0.621% (4.35 mV)
+     - 0.78%, share 0.75%
+     - VSS at the thread 0 array's clock buffer, (17.2, 17.0) um
    * - top (run 10)
      - 9.1 mW of the top's own cells, slices as their own runs
      - 2.37% (16.6 mV)
      - 2.97%, share 2.25%
      - both rails at the pass-through's north registers under the lane
+   * - top (run 12)
+     - 143.3 mW, the slices' included
+     - 3.07% (21.5 mV)
+     - 3.84%, share 2.25%
+     - VDD at slice 7's supply pins under the lane, (175.1, 200.1) um; VSS
+       2.61% at slice 0's, (175.1, 18.5) um
 
 Both levels miss their shares, and the block's 3% at 1.25 times the peak is
-missed with 4.05%. The hand calculation of section 2 fails in two places.
+missed (``make checks-targets`` gives the sum).
 
-The slice draws 16.7 mW at the workload, where section 2 assumed 7.9 mW, so
-every figure of that section scales by about 2.1. The worst drop sits at the
-thread 0 array under the first M7 tap, so it is the vertical path from M6 down
-to the arrays' M4 pins, not the M6 run between taps, that binds. The wide M5
-over the arrays (0.504 um at 2.4 um) and the V5 and V4 cuts under it must be
-made denser.
+The slice draws 16.7 mW at the workload, where section 2 assumed 7.9 mW. Of
+that, the two arrays count 3.78 mW each: sign-off adds the specification's
+1.5 mW an array to the array's own Liberty power of 2.28 mW, where section 2
+and the requirements take 1.5 mW in all. With 1.5 mW an array the slice
+would draw 12.1 mW. The denser M5 over the arrays and six M6 straps took the
+slice's drop from 0.870% to 0.621%, and the worst place is still at the
+arrays, under the first M7 tap, so the via stack from M6 down to the arrays'
+pins binds, not the M6 run between taps.
 
 In the top, the worst drop lies under the bus lane, where the 48 um gap
-between the M7 pairs at x = 131 and 181 um leaves the north strip's rows with
-no strap above them for 24 um on each side. The lane's registers in the
-strips and the middle channel need a supply path that does not cross the
-lane's M7 tracks, such as M5 straps along the strips fed from the nearest M7
-pairs.
+between the M7 pairs at x = 131 and 181 um leaves the slices' M6 straps in
+the gap fed from the pairs at its edges only. Run 12 moved the worst place
+from the top's own rows (run 10) to the slices' supply pins in the gap,
+with the slices' whole current now counted in the top's run. The lane needs
+a supply path that does not cross its M7 tracks, such as M7 straps inside
+the gap between the bus wires, or M8 straps fed down through the lane's
+edges.
 
 4 Review findings
 =================
 
 R7 (M7 straps at the bump pitch could not carry the top's current) is met
-outside the lane. Read from the voltage of every supply pin in the top's run,
-the worst drop outside x = 131 to 181 um is 5.11 mV (0.73%) on VSS and 4.49 mV
-on VDD, and the slices' own supply pins see at most 0.98 mV. It stays open
-under the lane, as section 3 gives. R8 (the slice's M6 run between M7 taps)
-is closed, since the slice's worst drop is now at the arrays' via stack and
-not along the M6 straps, but the slice's drop stays over its share for the
-reason given in section 3.
+outside the lane in top run 10, where the worst drop away from x = 131 to
+181 um was 5.11 mV (0.73%), and stays open under the lane, as section 3
+gives; top run 12 has not been read outside the lane. R8 (the slice's M6 run
+between M7 taps) is closed: the slice's worst drop in runs 10 and 11 lies at
+the arrays' via stack under the first tap, not along the M6 straps, though
+the slice's drop stays 0.02 points over its limit at the workload's power, for the reason given in
+section 3.
 
 The grid takes 208 of the top's 5,192 M7 tracks (4.0%), more than the 2.6% of
 section 1, because the west column and the slices' east end have M7 pairs of

@@ -72,6 +72,7 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 9    RTL       302.29 x 23.22  3_3_detail_place  +182.2  0.0     \-       \-                       \-   1307.8    332.3 x 219.2  7m03s  *Top placement on the slice's own view*
 10   RTL       302.29 x 23.22  final, GDS        +34.8   0.0     -76.7    0, 19.6% M7 usage        16   1339.9    332.3 x 219.2  \-     *Top level routing*
 11   RTL       302.29 x 23.22  final, GDS        +50.8   0.0     -0.6     0, 19.8% M7 usage        17   \-        332.3 x 219.2  77m    *Top level routing*
+12   RTL       302.29 x 23.22  final, GDS        +86.4   0.0     +9.9     0, 19.5% M7 usage        0    1451.0    332.3 x 219.2  58m    *First full pass from a clean build*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -88,10 +89,17 @@ the routed slice's views, on six threads, as ``make signoff`` builds it. Its
 figures are the flow's own final report (SS setup, FF hold, with the slice's
 views), and its DRC figure is the detailed router's count, since it has no
 sign-off run yet.
+Run 12 is the top that ``make signoff`` built on slice run 11's views, on
+ten threads; its figures are those of its whole sign-off run (the detailed
+router left one marker, between two pins at the die's west edge, where
+sign-off's routing check counted none), and its time is the wall clock of
+make from synthesis to GDS.
 
 3 Not run
 =========
 
-Top run 11, the top built on the routed slice's views, reached GDS and has no
-sign-off run. ``make signoff`` has not run end to end as one command. The bench's ten runs pass on
-the RTL and on both netlists and are not counted in these tables.
+The slew-repair ECO stage (``5_3_eco``) has not completed a run at either
+level and is left out of ``make signoff``. The top's sign-off run was not
+repeated after its stale pending rows were removed (*First full pass from a
+clean build*). The bench's ten runs pass on the RTL and on both netlists and
+are not counted in these tables.

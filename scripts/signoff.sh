@@ -23,14 +23,16 @@ source scripts/steps.sh
 
 # The top reads the routed slice's views, so the slice comes first. The
 # slice's sign-off run then goes side by side with the top's flow, and the
-# project's own checks on the final netlists with the top's sign-off run,
-# which reads the slice's verdict for its levels check. The targets check
-# reads both sign-off runs' IR figures, so it comes last.
+# scan and reset checks on the final netlists with the top's sign-off run,
+# which reads the slice's verdict for its levels check. Flat timing reads
+# the netlist and parasitics that the top's sign-off run writes, and the
+# targets check both runs' IR figures, so they come last.
 step build_rf_slice make rf_slice-handoff
 together build_moundel_rf make moundel_rf-final -- \
   signoff_rf_slice signoff run signoff/rf_slice.toml -j "$side_jobs" $record
 together signoff_moundel_rf signoff run signoff/moundel_rf.toml -j "$jobs" $record -- \
-  checks_netlists make checks-scan checks-xprop checks-flat-timing
+  checks_netlists make checks-scan checks-xprop
+step checks_flat_timing make checks-flat-timing
 step checks_targets make checks-targets
 for level in rf_slice moundel_rf; do
   grep -h '^SIGNOFF ' "$logs/signoff_$level.log" | tail -1

@@ -13,33 +13,34 @@ The specification is in `doc/`:
 
 ## Status
 
-Nothing is signed off. Both levels have reached GDS and a whole sign-off run (slice run 10 and top run 10), and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit `71b4444`, since the first full pass called for no RTL change. The figures below come from commit `936e673` and the runs named in the table. Top run 10 was built on the slice's early views, written from its clock-tree stage, and signed off with the routed slice's views, so its slack and its LEF check are not yet those of a top built by `make signoff`; `runs/index.rst` lists every run.
+Nothing is signed off. Both levels were built from an empty build folder by `make signoff` (slice run 11, top run 12), each reached GDS and a whole sign-off run, and every miss stands in `signoff/pending` with its figure. The slice's sign-off run ends SIGNOFF OPEN; the top's ends SIGNOFF FAIL, on seven pending rows of top run 10 under which nothing failed any more; those rows are removed, and the top's run has not been repeated since. The RTL is frozen at commit `71b4444`, since neither full pass called for an RTL change. The figures below come from commit `3cb5d73` (later commits change only documents, `signoff/pending` and the order of steps in `scripts/signoff.sh`) and the runs named in the table; `runs/r07_first_full_pass.rst` is their record and `runs/index.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +48.8 ps, top +34.8 ps (sign-off, extracted) | slice run 10, top run 10 |
-| hold at SS and FF | 8 ps uncertainty | slice +7.0 ps (FF); top −7.6 ps (FF, func) and −76.7 ps (SS, shift) | slice run 10, top run 10 |
+| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +12.2 ps, top +86.4 ps (sign-off, extracted) | slice run 11, top run 12 |
+| hold at SS and FF | 8 ps uncertainty | slice +4.8 ps (FF), top +9.9 ps (FF), +26.1 ps in shift mode at SS | slice run 11, top run 12 |
 | read throughput | 4 pairs a cycle | 4.000 | bench `+test=workload` (sign-off bench check) |
 | write throughput | 3 pairs a cycle | 3.000 | same |
 | checkpoint writes | 2 pairs a cycle | 2.000 | same |
 | read latency | at most 4 cycles | 4 | same |
 | pass-through latency | at most 4 cycles | 3 | same |
 | wakeup | lookup to pair-ready | 2 cycles | same |
-| checkpoint BIST on the final netlist | passes | passes at both levels (sign-off gatesim, every run from three random starts and from all ones) | slice run 10, top run 10 |
+| checkpoint BIST on the final netlist | passes | passes at both levels (sign-off gatesim) | slice run 11, top run 12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| SLVT share | at most 35% | slice 0%, top 15.6% | `make checks-targets` on slice run 10, top run 10 |
-| outline | about 1.5:1, long edge north | 332.316 x 219.240 um (72,857 um2), 1.516:1 | top run 10 |
-| slice utilization | 46% at the start | 46.0% at the floorplan, 52.5% routed | slice run 10 |
-| channels between partitions | at most 12 um | 1.164 um between slices, 10.188 um middle channel | top run 10 |
-| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 1.09%, top 2.97%, 4.05% in all | slice run 10, top run 10 |
-| router markers, DRC, LVS | clean | slice: 12 markers, no judged DRC marker, 3 shorts; top: 16 markers, 42 judged DRC markers, 6 shorts, all at the slices' west pins. The DRC deck ran on the windows that sign-off drew (36 of 93 in the slice, 150 of 748 in the top), and rules that stock blocks also break are not judged | slice run 10, top run 10 |
-| flat timing across the levels | setup and hold met in both modes | func: setup +32.6 ps (SS), hold +4.8 ps (FF); shift: hold −50.8 ps (SS) on three scan inputs | `make checks-flat-timing` on slice run 10, top run 10 |
+| SLVT share | at most 35% | slice 0%, top 14.4% | `make checks-targets` on slice run 11, top run 12 |
+| outline | about 1.5:1, long edge north | 332.316 x 219.240 um (72,857 um2), 1.516:1 | top run 12 |
+| slice utilization | 46% at the start | 46.0% at the floorplan, 52.4% routed | slice run 11 |
+| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 0.78%, top 3.84% (4.61% in all) | slice run 11, top run 12 |
+| slew | 320 ps | slice 38 pins over at SS (worst 458 ps), top 278 (worst 465 ps) | slice run 11, top run 12 |
+| clock slew at TT | 60 ps | slice 70.8 ps (7 of 1,780 pins over), top met | slice run 11, top run 12 |
+| router markers, DRC, LVS | clean | slice: 10 markers and 5 shorts in its core, 2 judged DRC markers (M4.S.1), 4 LVS shorts; top: no judged router marker, 2,212 judged DRC markers (2,206 of M4.W.3 over the top's rows, not yet read) in 150 of its 748 windows, LVS clean. The DRC deck ran on the windows that sign-off drew (36 of 93 in the slice), and rules that stock blocks also break are not judged | slice run 11, top run 12 |
+| flat timing across the levels | setup and hold met in both modes | met in both modes: func setup +46.9 ps (SS), hold +4.9 ps (FF); shift hold +9.9 ps (FF) | `make checks-flat-timing` on slice run 11, top run 12 |
 | scan chains | flush on the final netlists | 4 slice chains and 36 top chains flush | `make checks-scan` |
 | control outputs after reset | never unknown | none unknown on the final netlist | `make checks-xprop` |
 
-Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, and the flows of both levels from RTL to GDS. `make signoff` chains the slice's flow and hand-off views, the top's flow, both sign-off runs and the project's own checks, but it has not yet run end to end as one command: this pass ran its steps one at a time. Timing of the slice closes in both modes at every corner, and the DRC deck finds no judged marker in the windows of its GDS that sign-off drew.
+Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS, and `make signoff`, which ran every step from an empty build folder (its first step, the slice's build, started on its own). Timing of the slice closes in both modes at every corner. The top closes timing, hold included, clock slew, crossings and LVS in its own run, and flat timing across both levels closes in both modes at SS and FF.
 
-Open, all listed in `signoff/pending`: the west pins of the slice stand too close to its M6 VSS strap, which leaves 12 router markers and 3 shorts in the slice and the spacing markers of the top; slew repair after routing at both levels; clock slew at TT at both levels; IR drop at both levels (the slice draws 16.7 mW against the grid note's 7.9 mW, and the top's rows under the bus lane have no M7 strap); the top's hold misses on its scan inputs (in sign-off and in flat timing) and at FF in sign-off, and its unlisted scan crossings; the sign-off run of the top built on the routed slice's views (top run 11 reached GDS, with +50.8 ps of setup and −0.6 ps of hold in the flow's own report, and has no sign-off run yet). The slice's clock insertion (388 ps) is over the plan's 250 ps, and the grid takes 4.0% of the M7 tracks against the grid note's 2.6%.
+Open, all listed in `signoff/pending`: slew after routing at both levels, since the slew-repair ECO stage (`5_3_eco`) is written but left out of the flow until it has completed a run; the slice's 10 router markers and 5 shorts in its core around the storage's clock wires, with the DRC and LVS markers they make; the slice's clock slew at TT; the top's 2,212 judged DRC markers, most of them M4.W.3 spread over its rows, whose shapes have not yet been read; IR drop at both levels, where the slice is 0.02 points over at the workload's power and the top's worst drop lies at the slices' supply pins under the bus lane; the clock balance across the levels (the slices' registers 68 ps after the top's, against 62.5 ps), since the slice's timing view gives 321 ps inside where the extracted slice has 388 ps. The slice's clock insertion (388 ps on average) is over the plan's 250 ps, and the grid takes 4.04% of the M7 tracks against the grid note's 2.6%. The slew-repair ECO and the top's sign-off run after its pending rows were cleaned have not run. The locked `power.macro_mw` of 1.5 mW is added to each array's own Liberty power, so sign-off counts 3.78 mW an array where the requirements assume 1.5 mW per checkpoint macro; that limit misstates the requirements, and the slice's IR rows say so.
 
 ## Tools
 
@@ -49,7 +50,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its hand-off views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then `make checks`. It takes several hours, most of it in the slice's detailed routing (145 minutes on eleven threads in slice run 10). Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
+It builds the slice to GDS with its hand-off views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then `make checks`. It takes about six hours, most of it in the slice's detailed routing (215 minutes on eleven threads in slice run 11). Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
 
 ## Test command
 
