@@ -18,6 +18,10 @@ fi
 
 stamp=$1
 shift
+
+# Paths are listed from the checkout's root, so that a stage built in one
+# checkout is not built again in another that shares its build folder.
+root=$(cd "$(dirname "$0")/.." && pwd -L)
 listing=$(mktemp)
 trap 'rm -f "$listing"' EXIT
 
@@ -30,7 +34,7 @@ while [ $# -gt 0 ]; do
             echo "stage_hash: missing input $1" >&2
             exit 1
         fi
-        sha256sum "$1" >>"$listing"
+        printf '%s  %s\n' "$(sha256sum <"$1" | cut -c1-64)" "${1#"$root"/}" >>"$listing"
         shift
     fi
 done
