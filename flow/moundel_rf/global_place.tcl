@@ -143,18 +143,37 @@ add_fence tags 30 $tags [port_buffers rs_tag_*] \
 # The bus wires from the north and middle stages cross the slices in the
 # lane, where no row is. Buffers that timing-driven placement and repair put
 # on them were legalized up to 115 um along the strip and channel, and the
-# bus then left the lane. These nets are kept as they are from here on, and
-# only their drivers are sized.
+# bus then left the lane. These nets are kept as they are from here on. A
+# stage's register is a scan flop of one drive strength, whose output QN
+# cannot carry the 107 um across the slices: in top run 12, 100 of the 106
+# nets over the 320 ps slew limit at SS were these wires (up to 465 ps,
+# 31 fF). So each wire gets a buffer of its own beside its register, in the
+# register's fence, and the buffer alone drives the kept wire.
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set crossing 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^u_passthrough\.(north|middle)_} [$inst getName]]} continue
   set output [$inst findITerm QN]
-  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-    [$output getNet] setDoNotTouch 1
-    incr crossing
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set wire [$output getNet]
+  set name "bus_driver$crossing"
+  set driver [odb::dbInst_create [ord::get_db_block] $driver_master $name]
+  set local [odb::dbNet_create [ord::get_db_block] $name]
+  $output disconnect
+  $output connect $local
+  [$driver findITerm A] connect $local
+  [$driver findITerm Y] connect $wire
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $driver
   }
+  lassign [$inst getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  $wire setDoNotTouch 1
+  incr crossing
 }
-puts "global_place: $crossing bus nets across the slices kept"
+puts "global_place: $crossing bus nets across the slices kept, each driven by a buffer beside its register"
 
 # ----------------------------------------------------------------------------
 # placement

@@ -118,7 +118,7 @@ foreach net [$block getNets] {
     if {[$guide getLayer] ne $m7 || [$box yMax] <= $stack_low || [$box yMin] >= $stack_high} continue
     set members [concat [lmap bterm [$net getBTerms] {$bterm getName}] \
       [lmap iterm [$net getITerms] {[$iterm getInst] getName}]]
-    if {[lsearch -regexp $members {^(pt_|u_passthrough\.)}] >= 0} {
+    if {[lsearch -regexp $members {^(pt_|u_passthrough\.|bus_driver)}] >= 0} {
       incr bus
     } else {
       lappend others [$net getName]

@@ -85,6 +85,16 @@ add_m7_pairs 8.0 8.0 2
 set slice_west [lindex [lindex [slice_boxes] 0] 0]
 add_m7_pairs [expr {($slice_west + $slice_east) / 2}] $m7_pitch 1
 
+# The pass-through's north and middle registers sit under the lane, in
+# fences from x = 126 to 186 um, up to 25 um from the pairs at x = 131 and
+# 175.1 um, and their M6 straps carried the current that far: in top run 14
+# the north strip's cells there dropped 13.5 mV on VSS against 12.6 mV
+# (1.8%), and 8 to 9.5 mV under those two pairs. A pair at the lane's centre
+# feeds them directly. It splits the bus into the lane's two halves, 9.5 um
+# each, and takes 1.6 um of the M7 open over the slices.
+lassign [lane_bounds $die_width] lane_low lane_high
+add_m7_pairs [expr {($lane_low + $lane_high) / 2}] $m7_pitch 1
+
 # ----------------------------------------------------------------------------
 # M8: 2 um pairs, two over each slice and one over each strip and the channel
 # ----------------------------------------------------------------------------

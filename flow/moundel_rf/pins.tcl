@@ -76,16 +76,22 @@ set_io_pin_constraint -pin_names $ring \
 # north and south: load-return bus lane
 # ----------------------------------------------------------------------------
 
-# The bus keeps its bit order from north to south.
-set lane [edge_range {*}[lane_bounds $die_width]]
-puts "load-return lane $lane um"
+# The bus keeps its bit order from north to south. An M7 supply pair runs
+# down the lane's centre, so each edge's pins form two ordered groups, one
+# in each half of the lane.
+lassign [lane_bounds $die_width] lane_low lane_high
+set lane_centre [expr {($lane_low + $lane_high) / 2}]
+set halves [list [edge_range $lane_low [expr {$lane_centre - 1.0}]] \
+                 [edge_range [expr {$lane_centre + 1.0}] $lane_high]]
+puts "load-return lane $lane_low to $lane_high um, split at $lane_centre um"
 
 foreach {prefix edge} {pt_in top pt_out bottom} {
   set names [list ${prefix}_valid]
   for {set bit 0} {$bit < 256} {incr bit} {
     lappend names "${prefix}_data\[$bit\]"
   }
-  set_io_pin_constraint -pin_names $names -region $edge:$lane -group -order
+  set_io_pin_constraint -pin_names [lrange $names 0 128] -region $edge:[lindex $halves 0] -group -order
+  set_io_pin_constraint -pin_names [lrange $names 129 end] -region $edge:[lindex $halves 1] -group -order
 }
 
 # ----------------------------------------------------------------------------

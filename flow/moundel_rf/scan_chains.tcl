@@ -10,6 +10,16 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
+# A scan flop's only output, QN, also drives its functional load, and its
+# single drive strength cannot carry a long hop to the next flop of its
+# chain. In top run 12, 100 of the 106 nets over the 320 ps slew limit after
+# routing were such hops, about 100 um from one side of the slice stack to
+# the other, which the router takes round through the gap over the slices
+# (up to 465 ps at SS, 31 fF). A hop longer than this gets a buffer beside
+# its driving flop, so that QN sees only the buffer's input.
+set hop_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set hop_buffer_um     40.0
+
 # chains of each clock, by port index
 set chains_of(clk)      {32 33 34}
 set chains_of(ring_clk) {35}
@@ -199,6 +209,7 @@ proc place_beside_pin {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
+set hop_buffers 0
 set report [open $build/reports/3_2_scan_chains.rpt w]
 puts $report "chain  position  polarity  flop"
 
@@ -220,11 +231,30 @@ foreach clock [lsort [array names chains_of]] {
     place_beside_pin $head $in_bterm
 
     set previous $head_net
+    set previous_flop ""
     set position 0
     foreach flop $members {
       set scan_input [$flop findITerm SI]
+      if {$previous_flop ne ""} {
+        lassign [centre $previous_flop] x1 y1
+        lassign [centre $flop] x2 y2
+        set hop [expr {double(abs($x2 - $x1) + abs($y2 - $y1)) / [$block getDbUnitsPerMicron]}]
+        if {$hop > $hop_buffer_um} {
+          set name "scan_hop${port}_$position"
+          set hop_buffer [odb::dbInst_create $block $hop_buffer_master $name]
+          set hop_net [odb::dbNet_create $block $name]
+          [$hop_buffer findITerm A] connect $previous
+          [$hop_buffer findITerm Y] connect $hop_net
+          $hop_buffer setLocation $x1 $y1
+          $hop_buffer setPlacementStatus PLACED
+          set previous $hop_net
+          incr hop_buffers
+          puts $report [format "%5d  %8s  %-8s  %s, %.1f um" $port "" buffer $name $hop]
+        }
+      }
       reconnect $scan_input $previous
       set previous [[$flop findITerm QN] getNet]
+      set previous_flop $flop
       puts $report [format "%5d  %8d  %-8s  %s" $port $position \
         [expr {$position % 2 ? "inverted" : "true"}] [$flop getName]]
       incr position
@@ -258,6 +288,7 @@ foreach clock [lsort [array names chains_of]] {
   }
 }
 close $report
+puts "scan_chains: $hop_buffers hops longer than $hop_buffer_um um buffered"
 
 # New buffers join the supply nets.
 global_connect
