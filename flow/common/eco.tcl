@@ -141,146 +141,16 @@ proc eco_marker_window_nets {report margin} {
     return [dict keys $nets]
 }
 
-# eco_clock_slew BOUND MASTERS: on the extracted wires loaded, each clock
-# net whose worst load slew (ps, the worst corner loaded) is over BOUND gets
-# its driver one size up the list MASTERS, for up to three rounds. The
-# placement-stage sizing (flow/common/clock_slew.tcl) estimates the wires
-# again after each round; here the extracted wires stay, and the resized
-# driver is timed again on them.
-proc eco_clock_slew {bound masters} {
-    set db [ord::get_db]
-    for {set round 1} {$round <= 3} {incr round} {
-        set over {}
-        foreach pin [get_pins -hierarchical */CLK] {
-            if {[get_property $pin slew_max] <= $bound} continue
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal]} {
-                    dict set over [[$driver getInst] getName] [$driver getInst]
-                }
-            }
-        }
-        set resized 0
-        dict for {name inst} $over {
-            set index [lsearch -exact $masters [[$inst getMaster] getName]]
-            if {$index < 0 || $index == [llength $masters] - 1} {
-                puts "eco: clock driver $name ([[$inst getMaster] getName]) cannot grow"
-                continue
-            }
-            set master [$db findMaster [lindex $masters [expr {$index + 1}]]]
-            $inst swapMaster $master
-            puts "eco: clock driver $name now [$master getName]"
-            incr resized
-        }
-        puts "eco: clock slew round $round, $resized drivers sized up"
-        if {$resized == 0} break
-    }
-}
-
-proc eco_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# eco_clock_far_loads BOUND FAR BUFFER: where a clock pin's slew (ps) is
-# still over BOUND once the drivers are sized, the loads of its net that lie
-# more than FAR um from the driver get a buffer of their own, placed at the
-# net's nearest other load, so that neither net keeps the long branch. In
-# slice run 12, one read port's stage-2 register sat 58 um west of its leaf
-# buffer's other 13 loads, and its clock pin read 82.9 ps at SS with the
-# buffer at BUFx8 and 71.8 ps with it at BUFx16f. Returns the buffers added.
-proc eco_clock_far_loads {bound far buffer} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set nets [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin slew_max] <= $bound} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        dict set nets [$net getName] $net
-    }
-    set added 0
-    dict for {name net} $nets {
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {$driver eq ""} {
-            puts "eco: clock net $name has no cell driver, left as it is"
-            continue
-        }
-        lassign [eco_center [$driver getInst]] dx dy
-        set far_loads {}
-        set near_loads {}
-        foreach iterm $loads {
-            lassign [eco_center [$iterm getInst]] x y
-            if {abs($x - $dx) + abs($y - $dy) > $far * $dbu} {
-                lappend far_loads $iterm
-            } else {
-                lappend near_loads $iterm
-            }
-        }
-        if {![llength $far_loads] || ![llength $near_loads]} {
-            puts "eco: clock net $name has no load beyond $far um beside nearer ones, left as it is"
-            continue
-        }
-        set cx 0.0
-        set cy 0.0
-        foreach iterm $far_loads {
-            lassign [eco_center [$iterm getInst]] x y
-            set cx [expr {$cx + double($x) / [llength $far_loads]}]
-            set cy [expr {$cy + double($y) / [llength $far_loads]}]
-        }
-        set best ""
-        foreach iterm $near_loads {
-            lassign [eco_center [$iterm getInst]] x y
-            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $x $y]
-            }
-        }
-        set pins {}
-        foreach iterm $far_loads {
-            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        set location [list [expr {[lindex $best 1] / double($dbu)}] [expr {[lindex $best 2] / double($dbu)}]]
-        insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $pins \
-            -location $location -buffer_name eco_clkbuf_$added -net_name eco_clknet_$added
-        foreach new [$block getNets] {
-            if {[string match eco_clknet_${added}* [$new getName]]} {
-                $new setSigType CLOCK
-            }
-        }
-        puts [format "eco: clock net %s, %d loads beyond %s um given a %s at (%.1f, %.1f) um" \
-            $name [llength $far_loads] $far $buffer {*}$location]
-        incr added
-    }
-    return $added
-}
-
-# eco_repair SLEW_MARGIN CAP_MARGIN ?HOLD_MARGIN? ?NETS? ?CLOCK_SLEW?: repair_design on
+# eco_repair SLEW_MARGIN CAP_MARGIN ?HOLD_MARGIN? ?NETS?: repair_design on
 # the loaded parasitics, hold repair at the fast corner where HOLD_MARGIN
 # (ps) is given, the new and resized cells legalised around the others,
 # locked, and the changed nets and NETS routed again globally; the caller
 # sets the routing layers first and runs the detailed router after.
-proc eco_repair {slew_margin cap_margin {hold_margin ""} {nets {}} {clock_slew {}}} {
+proc eco_repair {slew_margin cap_margin {hold_margin ""} {nets {}}} {
     set block [ord::get_db_block]
     set frozen [eco_freeze $block]
     # allowed as at global routing, or the router stops on GRT-0232
     global_route -start_incremental -allow_congestion
-    # CLOCK_SLEW is {BOUND MASTERS FAR BUFFER}: clock buffers sized, and far
-    # loads split off, on the loaded parasitics first, so that the repairs
-    # after it see the tree as it stays
-    if {[llength $clock_slew]} {
-        lassign $clock_slew bound masters far buffer
-        eco_clock_slew $bound $masters
-        eco_clock_far_loads $bound $far $buffer
-    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if {$hold_margin ne ""} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose

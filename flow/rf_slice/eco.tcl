@@ -11,6 +11,12 @@
 # picoseconds (slice run 12: -0.4 ps at FF in sign-off), and routes again the
 # nets of the detailed router's remaining markers. With no miss and no marker
 # the database passes through unchanged.
+#
+# A second round extracts the routed result again and repairs what the first
+# left. Clock nets are never changed here: in slice run 13 a round that sized
+# leaf clock buffers on the extracted wires and gave a far register its own
+# buffer left 12 clock pins over 60 ps at TT (88.7 ps, 74.6 ps before) once
+# the router had drawn those nets again, and six hold misses at FF.
 
 source flow/rf_slice/common.tcl
 source flow/common/eco.tcl
@@ -31,68 +37,56 @@ set eco_drt_end_iteration 10
 # The nets of every cell within this distance, in um, of a marker are routed
 # again with the nets that the marker names.
 set eco_marker_margin 1.0
-# Clock buffers are sized up where a load's extracted slew at the slow
-# corner is over this, in ps. Sign-off bounds the clock slew at 60 ps at the
-# typical corner; on slice run 12's extracted leaf wires the slow corner
-# read 1.11 times the typical one (82.9 ps against 74.6 ps at
-# port[0].u_read_port.stage2_valid), so 62 ps here is about 56 ps there.
-set eco_clock_slew_bound 62
-# Loads over that bound, further than this (um) from their driver, are split
-# off to a buffer of their own (see eco_clock_far_loads).
-set eco_clock_far_load 40
-set eco_clock_far_buffer BUFx4f_ASAP7_75t_L
 # Hold is repaired at the fast corner where the extracted slack is under
 # this, in ps, which leaves the margin that sign-off's own extraction moves.
 set eco_hold_margin 5
 
 # ----------------------------------------------------------------------------
-# parasitics of the routed wires
-# ----------------------------------------------------------------------------
-
-set log $build/logs/5_3_eco_extract.log
-if {[catch {exec openroad -no_init -no_splash -threads [thread_count] -exit \
-        flow/rf_slice/eco_extract.tcl >& $log} message]} {
-    error "eco: extraction failed, see $log: $message"
-}
-foreach corner $corners {
-    read_spef -corner $corner $build/5_3_eco.spef
-}
-set ::clock_tree_built 1
-read_constraints
-
-set before [eco_electrical_misses]
-set hold_worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
-set markers [eco_marker_nets $build/reports/5_2_route_drc.rpt]
-set marker_named [llength $markers]
-set markers [lsort -unique [concat $markers \
-    [eco_marker_window_nets $build/reports/5_2_route_drc.rpt $eco_marker_margin]]]
-set clock_over 0
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $eco_clock_slew_bound} {
-        incr clock_over
-    }
-}
-report_corner_slack $build/reports/5_3_before_eco.rpt
-puts [format "eco: %d slew and capacitance misses, %d clock pins over %.0f ps, worst hold %.1f ps at the fast corner, %d nets named at router markers, %d with their neighbours" \
-    $before $clock_over $eco_clock_slew_bound $hold_worst $marker_named [llength $markers]]
-if {$before == 0 && $clock_over == 0 && $hold_worst >= $eco_hold_margin && ![llength $markers]} {
-    save_stage 5_3_eco
-    return
-}
-
-# ----------------------------------------------------------------------------
-# repair
+# rounds of extraction, repair and routing
 # ----------------------------------------------------------------------------
 
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers \
-    [list $eco_clock_slew_bound $clock_slew_buffers $eco_clock_far_load $eco_clock_far_buffer]
+set ::clock_tree_built 1
+read_constraints
 
-detailed_route \
-    -output_drc $build/reports/5_3_eco_drc.rpt \
-    -droute_end_iter $eco_drt_end_iteration \
-    -verbose 1
+# Extraction runs in a session of its own, since it drops the router's
+# patches from the database in memory.
+set source  5_2_detail_route
+set markers_report $build/reports/5_2_route_drc.rpt
+for {set round 1} {$round <= 2} {incr round} {
+    set log $build/logs/5_3_eco_extract_$round.log
+    if {[catch {exec env RF_SLICE_ECO_STAGE=$source RF_SLICE_ECO_SPEF=$build/5_3_eco_$round.spef \
+            openroad -no_init -no_splash -threads [thread_count] -exit \
+            flow/rf_slice/eco_extract.tcl >& $log} message]} {
+        error "eco: extraction failed, see $log: $message"
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $build/5_3_eco_$round.spef
+    }
+
+    set before [eco_electrical_misses]
+    set hold_worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    set markers [eco_marker_nets $markers_report]
+    set marker_named [llength $markers]
+    set markers [lsort -unique [concat $markers \
+        [eco_marker_window_nets $markers_report $eco_marker_margin]]]
+    report_corner_slack $build/reports/5_3_before_eco_$round.rpt
+    puts [format "eco round %d: %d slew and capacitance misses, worst hold %.1f ps at the fast corner, %d nets named at router markers, %d with their neighbours" \
+        $round $before $hold_worst $marker_named [llength $markers]]
+    if {$before == 0 && $hold_worst >= $eco_hold_margin && ![llength $markers]} {
+        break
+    }
+
+    eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers
+    set markers_report $build/reports/5_3_eco_${round}_drc.rpt
+    detailed_route \
+        -output_drc $markers_report \
+        -droute_end_iter $eco_drt_end_iteration \
+        -verbose 1
+    set source 5_3_eco_$round
+    save_stage $source
+}
 
 save_stage 5_3_eco

@@ -7,7 +7,7 @@
 
 source flow/rf_slice/common.tcl
 source flow/common/final.tcl
-load_stage 5_2_detail_route
+load_stage $::env(RF_SLICE_ECO_STAGE)
 
 # The SPEF names nets that share a buffer's name as that buffer's pins, so
 # they are renamed first, as in the ECO stage itself.
@@ -15,4 +15,4 @@ rename_clashing_nets [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(RCX_RULES)
-write_spef $build/5_3_eco.spef
+write_spef $::env(RF_SLICE_ECO_SPEF)
