@@ -17,8 +17,10 @@ all: ci
 
 -include flow/rf_slice/rules.mk
 -include flow/moundel_rf/rules.mk
+-include flow/handoff/rules.mk
 -include tb/bench.mk
 -include scripts/checks/checks.mk
+-include scripts/checks/handoff.mk
 
 # ----------------------------------------------------------------------------
 # checks that CI runs on every landing

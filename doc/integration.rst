@@ -22,53 +22,59 @@ interface and port timing*.
 2 Delivered views
 =================
 
-Every view is built by make from a clean checkout with the installed tools,
-and none is committed. The views of each level are given in the following
-table, with their state at the time of writing.
+``make handoff`` collects the views of each level into
+``build/handoff/rf_slice`` and ``build/handoff/moundel_rf``, after bringing both
+flows up to date, and ``make checks-handoff`` reads them back. Every view is
+built by make from a clean checkout with the installed tools, and none is
+committed. The views of each level are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 44 24
+   :widths: 14 18 68
 
    * - view
      - level
      - content
-     - state
    * - GDS
      - both
      - routed layout with the kit's cells, each array as an empty cell
-     - not yet built
    * - LEF
      - ``rf_slice``
      - abstract with signal pins on M4 and M6 at the west and east edges,
        supply pins on M6, and M1 to M6 blocked over the whole outline
-     - built from the placed slice
    * - LEF
      - ``moundel_rf``
-     - abstract of the top
-     - not yet built
+     - abstract with every layer that the top uses blocked over its outline,
+       and its supply pins at the ends of the M9 straps on the die's edges
    * - Liberty
      - both
-     - one view per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-       (0.77 V, 0 C)
-     - not yet built
+     - one view per corner, each written in a session of its own: SS
+       (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
    * - netlist
      - both
      - final Verilog netlist, with scan flops and stitched chains
-     - not yet built
    * - SPEF
      - both
-     - parasitics of the routed layout, one file, since the kit has one set
-       of extraction rules
-     - not yet built
+     - parasitics of the routed layout under each corner's name, one
+       extraction, since the kit has one set of extraction rules
    * - SDC
      - both
      - one per mode (``func`` and ``shift``), by clock and interface
-     - in the repository
 
-The slice's Liberty views are written without the input driving cell, which
-would otherwise be counted into every arc. The make target that collects the
-views into one hand-off folder is not yet in place.
+Both levels' Liberty views are written without the input driving cell, which
+would otherwise be counted into every arc. The top's clock tree paths are
+written by the view's own script and not by ``write_timing_model``, which
+gave the top's ``clk`` a maximum without the slices' own trees. Each is the
+earliest or latest register of the block, where a register inside a slice
+counts as the arrival at the slice's clock pin plus the slice view's own
+clock tree path. At SS in top run 14 on slice run 12 after its ECO, the
+top's view gives ``clk`` 370.1 to 464.6 ps to its registers on the rising
+edge, and flat timing 370.1 to 478.1 ps.
+
+The read-back was last run on copies of slice run 12 after its ECO and of
+top run 14 (*Hand-off views*, in the run records). The SDC files source the
+sign-off command's ``sdc.tcl`` for the mean clock arrival at the registers,
+which chip integration needs as well.
 
 3 Supply
 ========
@@ -298,6 +304,20 @@ The delivered views have the following limits.
   is therefore an estimate.
 - The top is timed with the slice's Liberty as a black box. Flat timing across
   the two levels is the project's own check (``make checks-flat-timing``).
+- In the shift mode every clock gate has ``SE`` held at 1. OpenSTA then
+  passes no rising edge through the gate, so the registers behind the held
+  gates launch nothing in ``sta`` and their paths are left untimed, 1,851
+  endpoints in the slice and 1,280 in the top (slice run 12 after its ECO,
+  top run 14). Sign-off times them, and the
+  functional mode times the same endpoints. The read-back counts them apart
+  and fails on any other unconstrained endpoint.
+- The slice's Liberty views take its clock tree paths at an ideal slew on
+  its clock pin. Inside the top the slices' registers are clocked up to
+  13.5 ps (rising edge) and 16.6 ps (falling edge) later at SS than the top's
+  view gives in top run 14, so its maximum clock tree paths are short by as
+  much.
+- Each level has 25 dummy loads of the clock tree whose outputs have no net,
+  so they have no parasitics in the SPEF.
 - The first routed top (top run 10) was built on the slice's views from its
   clock-tree stage, so its tree is balanced against an early estimate of the
   slice's insertion delay, 76 ps short of the routed slice's.

@@ -42,7 +42,7 @@ checks-flat-timing:
 # Every check runs, whatever an earlier one gave.
 checks:
 	@status=0; \
-	for check in targets scan xprop flat-timing gates; do \
+	for check in targets scan xprop flat-timing gates handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-$$check || status=1; \
 	done; \
 	exit $$status
@@ -142,7 +142,7 @@ checks-case-flat-timing:
 
 checks-cases:
 	@status=0; \
-	for check in targets scan xprop flat-timing; do \
+	for check in targets scan xprop flat-timing handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-case-$$check || status=1; \
 	done; \
 	exit $$status
