@@ -633,8 +633,10 @@ x = 131 and 181 um. The lane therefore runs from x = 146 to 166 um, about 10 um
 west of the die's centre line. The partitions route M1 to M6 and the top M1 to M7, so M7
 over a slice carries only the lane and the supply straps. The three register
 stages of the bus lie under the lane, in the north strip, the middle channel
-and the south strip. The lane holds 312 tracks of M7 at 0.064 um for its 257
-wires.
+and the south strip. An M7 supply pair runs down the lane's centre
+(x = 156 um), so the bus's pins at each edge form two ordered groups, one in
+each half of the lane, and about 285 of the lane's 312 tracks of M7 at
+0.064 um stay free for its 257 wires.
 
 7 Power grid
 ============
@@ -647,13 +649,15 @@ net under each bump column every 25 um, and M8 pairs of 2 um, two over each
 slice and one over each strip and the channel, run out to the die edges. M7
 pairs at x = 31 + 50\ *i* are the only vertical path to the slices, whose
 supply pins are six M6 straps of 0.544 um per rail (3.26 um) along their
-length. Three more pairs are off that pitch: two in the west column, which
+length. Five more pairs are off that pitch: two in the west column, which
 has no slice under it, one 5 um inside the slices' east end, which lies
-45.3 um past the last pair at the pitch, and one over the slices' middle
+45.3 um past the last pair at the pitch, one over the slices' middle
 (x = 175.1 um), where sign-off's grid model feeds each slice (*Moundel-RF
-runs*, closure round one, section 3). The grid takes 232 of the top's 5,192
-M7 tracks, 4.5%, with one track beside each strap, which is the share that
-the design needs; the lane keeps its 312 tracks.
+runs*, closure round one, section 3), and one down the lane's centre
+(x = 156 um), which feeds the pass-through registers under the lane
+(*Moundel-RF runs*, closure round two). The grid takes 252 of the top's
+5,192 M7 tracks, 4.9%, with one track beside each strap, which is the share
+that the design needs.
 The static drop is limited to 3% per rail at 1.25 times the peak workload's
 power, shared as 0.75% for the slice and 2.25% for the top, which sign-off
 checks at the workload's power as 0.6% and 1.8%.

@@ -31,8 +31,8 @@ SLVT_PCT = 35.0
 
 # share of M7 tracks that the grid needs, from the power grid note: the
 # pairs at the bump pitch, two in the west column, one over the slices'
-# middle and one 5 um inside their east end
-M7_PLANNED_PCT = 4.5
+# middle, one 5 um inside their east end and one down the lane's centre
+M7_PLANNED_PCT = 4.9
 BUS_WIRES = 257
 
 # "About" 1.5:1 and about 350 ps (the slice's insertion, re-derived in the
@@ -166,10 +166,12 @@ def m7_tracks(block, um):
     left = max([high for low, high in spans if low < west], default=tracks[0])
     right = min([low for low, high in spans if high > east], default=tracks[-1])
     crossed = [low for low, high in spans if low < east and high > west]
-    free = sum(left < x < right for x in tracks)
-    verdict("moundel_rf: M7 lane of the bus", not crossed and free >= BUS_WIRES,
-            f"pins from {west / um:.3f} to {east / um:.3f} um, {len(crossed)} straps across them, "
-            f"{free} free tracks between straps for {BUS_WIRES} wires")
+    covered = [box for box in pins if any(low < box.xMax() and high > box.xMin() for low, high in spans)]
+    free = sum(left < x < right and x not in taken for x in tracks)
+    verdict("moundel_rf: M7 lane of the bus", not covered and free >= BUS_WIRES,
+            f"pins from {west / um:.3f} to {east / um:.3f} um, {len(crossed)} straps among them, "
+            f"{len(covered)} pins under a strap, {free} free tracks between the outer straps "
+            f"for {BUS_WIRES} wires")
 
 
 # ----------------------------------------------------------------------------
