@@ -18,6 +18,12 @@ source [file dirname [info script]]/../common/final.tcl
 set eco_slew_margin 15
 set eco_cap_margin  15
 
+# Top run 17 left hold at -15.8 ps at the fast corner after global route
+# repair and -27.2 ps in sign-off, on the scoreboard's scan hops behind a
+# slow leaf of the tree, so hold is repaired here on the routed wires, with
+# a margin for sign-off's own extraction.
+set eco_hold_margin 5
+
 read_stage 5_2_detail_route
 puts "eco: [rename_clashing_nets [ord::get_db_block]] nets renamed"
 
@@ -38,10 +44,13 @@ foreach corner $stage_corners {
 }
 
 set before [eco_electrical_misses]
+set hold_worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+set markers [eco_marker_nets $build/reports/5_2_route_drc.rpt]
 file delete $build/reports/5_3_before_eco.rpt
 report_stage_timing $build/reports/5_3_before_eco.rpt
-puts "eco: $before slew and capacitance misses on the routed wires"
-if {$before == 0} {
+puts [format "eco: %d slew and capacitance misses on the routed wires, worst hold %.1f ps at the fast corner, %d nets at router markers" \
+  $before $hold_worst [llength $markers]]
+if {$before == 0 && $hold_worst >= $eco_hold_margin && ![llength $markers]} {
     write_stage 5_3_eco
     return
 }
@@ -56,13 +65,38 @@ set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
-eco_repair $eco_slew_margin $eco_cap_margin
+unset_dont_use [get_lib_cells $hold_cells]
+eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers
 
+# The router can stop with DRT-1231 on a pin whose net the repair did not
+# touch (top run 17's first ECO: u_passthrough.middle_data[106]/SI). The
+# wires of that pin's net are destroyed as well, and the route runs again.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-  -output_drc $build/reports/5_3_eco_drc.rpt \
-  -droute_end_iter 7 \
-  -verbose 1
+set log_file $build/logs/5_3_eco.log
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+                 -droute_end_iter 7 -verbose 1} message]} break
+  if {![string match *DRT-1231* $message] || $attempt == 4} {
+    error "eco: detailed route failed: $message"
+  }
+  set handle [open $log_file]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $pins]} {
+    error "eco: DRT-1231 without a pin in $log_file"
+  }
+  set pin_name [string map {\\ {}} [lindex $pins end]]
+  set separator [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+}
 
 if {![design_is_routed]} {
   error "some nets are left unrouted"

@@ -113,8 +113,9 @@ $(eval $(call moundel_rf_step,4_1_cts,$(MOUNDEL_RF_B)/4_1_cts.odb,$(MOUNDEL_RF_B
 $(eval $(call moundel_rf_step,4_2_cts_repair,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,$(MOUNDEL_RF_B)/4_1_cts.odb,cts_repair,,flow/common/clock_slew.tcl))
 $(eval $(call moundel_rf_step,5_1_global_route,$(MOUNDEL_RF_B)/5_1_global_route.odb,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,global_route))
 $(eval $(call moundel_rf_step,5_2_detail_route,$(MOUNDEL_RF_B)/5_2_detail_route.odb,$(MOUNDEL_RF_B)/5_1_global_route.odb,detail_route))
-# The slew-repair ECO (5_3_eco) has not yet finished a run on a routed top,
-# so fill follows detailed routing unless MOUNDEL_RF_ECO=1 puts it in.
+# The ECO (5_3_eco), which repairs slew, hold and the router's last markers
+# on the routed top, has not yet finished a run, so fill follows detailed
+# routing unless MOUNDEL_RF_ECO=1 puts it in.
 MOUNDEL_RF_ECO ?= 0
 export MOUNDEL_RF_FILL_FROM := $(if $(filter 1,$(MOUNDEL_RF_ECO)),5_3_eco,5_2_detail_route)
 $(eval $(call moundel_rf_step,5_3_eco,$(MOUNDEL_RF_B)/5_3_eco.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,eco,,flow/moundel_rf/eco_extract.tcl flow/common/eco.tcl flow/common/final.tcl))
