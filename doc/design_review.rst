@@ -113,8 +113,9 @@ Closure review
 ==============
 
 The first full pass (slice run 11, top run 12) was reviewed against its own
-sign-off reports, and the following faults held. Each names the run that
-covers it; *Moundel-RF runs* keeps the records.
+sign-off reports, and the following faults held (C1 to C6). Closure rounds
+one and two, and the read-back of the hand-off views, added C7 to C11. Each
+names the run that covers it, and *Moundel-RF runs* keeps the records.
 
 .. list-table::
    :header-rows: 1
@@ -134,10 +135,12 @@ covers it; *Moundel-RF runs* keeps the records.
        21.5 mV, the M9 strap from the bump 7.3 mV and M8 3.5 mV.
      - high
      - An M7 pair over the slices' middle, east of the lane, and two M9
-       straps of each net under each pad. Still over 1.8% in top run 14
-       (open).
+       straps of each net under each pad took it to 1.93% (top run 14), at
+       the north strip's registers under the lane; an M7 pair down the
+       lane's centre took it to 1.61% (top run 17).
      - the layer-by-layer drop of top run 12's grid and of the new grid
-       (*Moundel-RF runs*, closure round one); top run 14's sign-off IR run
+       (*Moundel-RF runs*, closure round one); the sign-off IR runs of top
+       runs 14 and 17
    * - C2
      - Each slice draws 13.7 mW at the workload (16.7 mW while the arrays
        counted 1.5 mW more each), against the plan's 7.9 mW.
@@ -171,9 +174,12 @@ covers it; *Moundel-RF runs* keeps the records.
      - In the slice, a wire-length bound of 80 um at placement and global
        route repair, so that those nets are buffered before routing. In the
        top, the bus wires across the slices are kept from placement on and
-       driven by a scan flop of one strength; a buffer beside each register
-       is written and tried to global routing, not yet in the flow (open).
-     - the sign-off slew checks of slice run 12 (no miss) and top run 14
+       driven by a scan flop of one strength, so each register now drives
+       its wire through a BUFx12f beside it, and scan hops over 40 um get a
+       buffer. Top run 17 has 6 pins over, on repair buffers of long nets in
+       the middle channel and the west column (open).
+     - the sign-off slew checks of slice runs 12 and 14 (no miss) and top
+       runs 14 and 17
    * - C5
      - The top's DRC gave 2,206 markers of M4.W.3, which the slice's own DRC
        windows had not reached: pdngen sized each M4 landing of the arrays'
@@ -193,3 +199,58 @@ covers it; *Moundel-RF runs* keeps the records.
        route took 65 minutes in slice run 12, and an ECO stage routes the
        nets at the last markers again (22 to 11).
      - slice run 12's detailed route and ECO
+   * - C7
+     - The slice's clock slew at TT stayed over 60 ps on 7 pins (74.7 ps)
+       through three attempts. The tree's clustering put the read ports'
+       stage-2 valid registers on two leaves whose buffers stand 51 to 59 um
+       away, beside their other loads, and the leaves' routed wires are slower
+       than the tree's estimate.
+     - medium
+     - None landed. Sizing at the tree on estimated wires, the tree's
+       double-spacing rule on every clock net, and sizing with a far-load
+       buffer in the ECO on extracted wires all missed (the last made it
+       88.7 ps once the nets were routed again). A diameter bound on the
+       tree's clusters is next (open).
+     - the slice's sign-off clock checks, slice runs 11 to 14
+       (*Moundel-RF runs*, closure round two)
+   * - C8
+     - The top's Liberty view from ``write_timing_model`` gave ``clk`` a
+       maximum clock tree path (95.3 ps at SS) below its minimum (370.1 ps):
+       the tool picked the latest sink counting the slice's own tree, then
+       wrote only the slice pin's arrival.
+     - high
+     - The view script writes the clock tree paths again from each
+       register's arrival, a slice's counted as its pin's arrival plus the
+       slice view's own path.
+     - ``make checks-handoff`` (*Hand-off views*)
+   * - C9
+     - The slice's Liberty views take its clock tree at an ideal slew on the
+       clock pin, so the top's view is 13.5 ps short of the flat arrivals at
+       SS (464.6 ps against 478.1 ps), and the top's tree was balanced on the
+       same figure.
+     - low
+     - None yet: the slice's view script must apply the slew that the top
+       delivers at the slice's clock pin (open).
+     - ``make checks-handoff``, clock latency against flat arrivals
+   * - C10
+     - In the shift mode the test enable holds the storage's and the top's
+       clock gates open, and OpenSTA then passes no rising edge through
+       them, so 1,851 slice and 1,280 top endpoints are untimed in ``sta``
+       on the hand-off views. Sign-off times them, and the functional mode
+       times the same paths.
+     - low
+     - The read-back counts those endpoints apart from any other
+       unconstrained one, which still fails it, and the integration notes
+       state the limit.
+     - ``make checks-handoff`` and its held-gate bad case
+   * - C11
+     - Top run 17 missed hold at FF by 27.2 ps on 37 endpoints and port skew
+       at FF by 1.7 ps, on the scoreboard's registers behind one leaf of the
+       tree that a BUFx16f from the tree's net repair made 127 ps late, and
+       the flow's hold repair after global routing left -15.8 ps on its own
+       estimate.
+     - high
+     - The top's ECO stage repairs hold on the routed wires and routes the
+       nets at the router's markers again; its first run stopped on
+       DRT-1231, and its second had not finished (open).
+     - the top's sign-off slack and clock checks, top run 17

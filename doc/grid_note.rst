@@ -15,8 +15,10 @@ are 0.6% (4.2 mV) for the slice and 1.8% (12.6 mV) for the top.
 
 The straps of both levels are given in the following table. Tracks taken count
 every routing track under a strap and one beside it on each side, over the
-slice's own outline for the slice and over the die for the top, as measured
-on the databases of slice run 12 and top run 14.
+slice's own outline for the slice and over the die for the top. They were
+measured on the databases of slice run 12 and top run 14, whose grids
+slice run 14 and top run 17 keep, except for the M7 pair down the lane's
+centre, measured on top run 15.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +45,12 @@ on the databases of slice run 12 and top run 14.
      - top
      - 0.544 um, vertical; pairs 0.544 um apart at x = 31 + 50\ *i*, two in
        the west column (x = 8 and 16 um), one over the slices' middle
-       (x = 175.1 um) and one 5 um inside their east end
-     - 232 of 5,192 (4.47%)
-     - the only path from M8 to the slices; the lane keeps its 312 tracks
-       between the pairs at x = 131 and 175.1 um
+       (x = 175.1 um), one 5 um inside their east end and one down the
+       lane's centre (x = 156 um)
+     - 252 of 5,192 (4.85%)
+     - the only path from M8 to the slices and the strips; the bus keeps
+       642 free tracks between the pairs at x = 131 and 175.1 um, and its
+       pins the two halves of the lane
    * - M6
      - slice
      - 0.544 um, horizontal; six straps per rail, the rails alternating,
@@ -81,12 +85,14 @@ on the databases of slice run 12 and top run 14.
      -
      - cells
 
-The M7 share is 4.47%, where the plan's estimate was 2.6%. The pairs at the
-bump pitch take 2.6%; the west column's two pairs feed its own rows, which
-lie under no slice; the pair 5 um inside the slices' east end keeps the
-slices' M6 run past the last pair at the pitch (45.3 um) from dropping more
-than their share; and the pair over the slices' middle is where sign-off's
-grid model feeds each slice (section 3).
+The M7 share is 4.85%, where the plan's estimate was 2.6%. The pairs at the
+bump pitch take 2.6%. The west column's two pairs feed its own rows, which
+lie under no slice. The pair 5 um inside the slices' east end keeps the
+slices' M6 run past the last pair at the pitch (45.3 um) within their share
+of the drop. The pair over the slices' middle is where sign-off's grid model
+feeds each slice, and the pair down the lane's centre feeds the pass-through
+registers under the lane, which were the top's worst place in top run 14
+(1.93% on VSS against 1.8%).
 
 2 Drop at 1.25 times the peak
 =============================
@@ -104,44 +110,28 @@ table; *Moundel-RF runs* keeps the records.
      - drop, workload
      - drop, 1.25 x
      - worst place
-   * - slice (run 12)
+   * - slice (run 14)
      - 14.3 mW
      - 0.592% (4.14 mV) VDD, 0.588% VSS
      - 0.74%, share 0.75%
      - the arrays' clock buffers, (17.2, 6.5) and (17.2, 17.0) um
-   * - top (run 14)
-     - 124.1 mW, the slices' 14.3 mW each included
-     - 1.80% (12.6 mV) VDD, 1.93% (13.5 mV) VSS
-     - 2.41%, share 2.25%
-     - the pass-through's north registers and their clock buffer under the
-       lane, (158.3, 212.2) and (160.5, 214.7) um
+   * - top (run 17)
+     - 125.3 mW, the slices' 14.3 mW each included
+     - 1.46% (10.2 mV) VDD, 1.61% (11.3 mV) VSS
+     - 2.01%, share 2.25%
+     - the pass-through's north registers under the lane, (166.9, 213.8) um
+       on VSS, and their clock buffer, (147.5, 215.2) um on VDD
    * - block
      -
      -
-     - 3.15%, limit 3%
+     - 2.75%, limit 3%
      -
 
-Both the top's share and the block's 3% are missed (``make checks-targets``).
+Both levels meet their shares, and the block its 3% (``make checks-targets``).
 
-The slice is fed at its M6 straps under each of the top's M7 pairs (eight
+The slice is fed at its M6 straps under each of the top's M7 pairs (nine
 taps). Its worst drop lies at the arrays under the first tap, where the via
 stack from M6 down to the arrays' pins binds.
 
-3 How the top's drop was found
-==============================
-
-In top run 12 the top dropped 3.07% on VDD at slice 7's instance centre.
-Sign-off's grid model ties all of a slice's supply pins to one node, which it
-joins to the slice's M6 straps at its two ends and its middle (x = 24.0,
-175.1 and 326.3 um), and it puts the slice's whole current there. Solved
-again and followed from that node to the bump, the drop was 9.6 mV along the
-slice's M6 from the nearest pair (x = 181 um) to its middle, 7.3 mV along M9
-from the bump's pad to slice 7, 3.5 mV along M8 and 1.1 mV in the V6 to V8
-cuts. The bus lane itself was not the cause: every pair at the pitch leaves
-the same gap. The pair over the slices' middle and a second M9 strap of each
-net under each pad took the drop at the power-grid stage from 2.93% to 1.47%
-(the slices at 16.7 mW). With every cell in place and the slices at
-14.3 mW, top run 14 measured 1.80% on VDD and 1.93% on VSS, and the worst
-place moved to the top's own cells in the north strip under the lane, which
-has no M7 pair, so they are fed along the top's M6 from the pairs at
-x = 131 and 175.1 um (*Moundel-RF runs*, closure round one, sections 3 and 8).
+The diagnosis of each change to the grid is kept in *Moundel-RF runs*
+(*Closure, round one*, section 3, and *Closure, round two*, section 4).

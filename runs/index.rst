@@ -34,6 +34,8 @@ run  netlist   entries  stage reached       WNS ps  TNS ps  hold ps  overflow   
 10   RTL       80       final, GDS          +48.8   0.0     +7.0     0, 46.9% usage          12   3407 (53%)  155m   *Slice storage columns and detailed routing*
 11   RTL       80       final, GDS          +12.2   0.0     +4.8     0, 48.2% usage          10   3399 (52%)  230m   *First full pass from a clean build*
 12   RTL       80       final, GDS          +8.2    0.0     +5.4     0, 48.0% usage          11   3544 (52%)  137m   *Closure, round one*
+13   RTL       80       final, GDS          \-      0.0     -25.1    0, 48.0% usage          0    3544 (52%)  43m    *Closure, round two*
+14   RTL       80       final, GDS          +9.0    0.0     +5.3     0, 48.0% usage          0    3544 (52%)  52m    *Closure, round two*
 ===  ========  =======  ==================  ======  ======  =======  ======================  ===  ==========  =====  ====================================================
 
 Run 7 differs from run 6 in the placement density only (0.60 in place of 0.55).
@@ -59,6 +61,15 @@ its whole sign-off run after the ECO, and its time is the wall clock of make
 from the floorplan through the hand-off views without the ECO (88 minutes,
 65 of them in detailed routing, on eleven threads) plus the ECO stage
 (49 minutes on five threads).
+Runs 13 and 14 are run 12 again from its ECO stage. Run 13's ECO also
+routed the nets of every cell within 1 um of a marker, let the router run to
+ten passes and sized clock drivers and split a far clock load on the
+extracted wires; its sign-off run met setup and failed hold, clock slew and
+IR drop, and its setup figure was not kept. Run 14 keeps the marker repair,
+leaves the clock alone and adds a second round of extraction and repair. Its
+figures are those of its whole sign-off run in ``make signoff``, and the
+times are the wall clock of the ECO stage through the hand-off views, on
+eight threads (run 13) and seven (run 14).
 
 2 moundel_rf
 ============
@@ -82,6 +93,9 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 11   RTL       302.29 x 23.22  final, GDS        +50.8   0.0     -0.6     0, 19.8% M7 usage        17   \-        332.3 x 219.2  77m    *Top level routing*
 12   RTL       302.29 x 23.22  final, GDS        +86.4   0.0     +9.9     0, 19.5% M7 usage        0    1451.0    332.3 x 219.2  58m    *First full pass from a clean build*
 14   RTL       302.29 x 23.22  final, GDS        +69.5   0.0     +12.1    0, 13.5% M7 usage        0    1481.2    332.3 x 219.2  85m    *Closure, round one*
+15   RTL       302.29 x 23.22  5_1_global_route  +0.2    0.0     +12.6    0, 13.8% M7 usage        \-   \-        332.3 x 219.2  \-     *Closure, round two*
+16   RTL       302.29 x 23.22  5_2, stopped      \-      \-      \-       \-                       \-   \-        332.3 x 219.2  \-     *Closure, round two*
+17   RTL       302.29 x 23.22  final, GDS        +44.0   0.0     -27.2    0, 13.9% M7 usage        1    1568.5    332.3 x 219.2  68m    *Closure, round two*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -112,11 +126,20 @@ attempt stopped the same way and was restarted from global routing. Its
 figures are those of its whole sign-off run, and its time is the wall clock
 of make from synthesis to GDS, the stopped global route left out.
 
+Run 15 is a trial of the buffer beside each pass-through register, the scan
+hop buffers and the M7 pair down the lane's centre on slice run 12's views,
+in a scratch checkout; its figures are the flow's estimates after global
+routing's repair (setup at SS, hold at FF), and it was stopped in detailed
+routing. Run 16 is the same flow on slice run 13's views, stopped in
+detailed routing. Run 17 is the top that ``make signoff`` built from a clean
+checkout of ``00ad778`` on slice run 14's views, on ten threads; its figures
+are those of its whole sign-off run, and its time is the wall clock of make
+from synthesis to GDS.
+
 3 Not run
 =========
 
-The slew-repair ECO stage (``5_3_eco``) has not completed a run at either
-level and is left out of ``make signoff``. The top's sign-off run was not
-repeated after its stale pending rows were removed (*First full pass from a
-clean build*). The bench's ten runs pass on the RTL and on both netlists and
+The top's ECO stage (``5_3_eco``) has not completed a run and is left out of
+``make signoff``; its first run, on top run 17, was still routing when the
+round ended. The bench's ten runs pass on the RTL and on both netlists and
 are not counted in these tables.

@@ -13,12 +13,12 @@ The specification is in `doc/`:
 
 ## Status
 
-Nothing is signed off. Closure round one rebuilt both levels (slice run 12 from its floorplan, with the ECO stage; top run 14 on slice run 12's views from before the ECO, whose pins and outline the ECO left as they were) and took each through a whole sign-off run. The slice's run ends SIGNOFF OPEN (routing, DRC, LVS and clock slew open); the top's ends SIGNOFF OPEN (IR drop, DRC, slew and levels open), and the project's flat timing, scan, reset and gate checks pass. Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit `71b4444`. The figures below come from commit `4ce774b` (the flows) and the runs named in the table; later commits change only documents, run records, `signoff/pending` and the project's own targets check. The run record *Closure, round one* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
+Nothing is signed off, and release 1.0 has not been made. Closure round two ran one `make signoff` from a clean checkout of commit `00ad778`: it reused slice run 14 (the slice's stages, built in the same build folder from the same commit's flows), rebuilt the top from synthesis (top run 17), built the hand-off views and ran both sign-off runs and the project's own checks. The slice ends SIGNOFF OPEN, with only its clock slew at TT open. The top ends SIGNOFF FAIL: hold at FF (-27.2 ps), port skew at FF (64.2 ps against 62.5 ps) and one router marker fail without a pending row, since the top had passed them in round one, and its slew and levels checks are open. Of the project's own checks, the targets, scan, reset and gate checks pass, and flat timing and the hand-off views' read-back fail (below). The figures below come from that run; later commits change documents, run records, `signoff/pending` and the top's ECO stage, which is not in `make signoff` yet. The RTL is frozen at commit `71b4444`. The run record *Closure, round two* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +8.2 ps, top +69.5 ps (sign-off, extracted) | slice run 12, top run 14 |
-| hold at SS and FF | 8 ps uncertainty | slice +5.4 ps (FF), top +12.1 ps (FF); flat timing across both levels: func +35.9 ps setup (SS), +5.5 ps hold (FF); shift +12.1 ps hold (FF) | slice run 12, top run 14 |
+| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +9.0 ps, top +44.0 ps (sign-off, extracted) | slice run 14, top run 17 |
+| hold at SS and FF | 8 ps uncertainty | slice +5.3 ps (FF); top -27.2 ps at FF on 37 endpoints (+16.6 ps at SS) | slice run 14, top run 17 |
 | read throughput | 4 pairs a cycle | 4.000 | bench `+test=workload` (sign-off bench check) |
 | write throughput | 3 pairs a cycle | 3.000 | same |
 | checkpoint writes | 2 pairs a cycle | 2.000 | same |
@@ -26,23 +26,26 @@ Nothing is signed off. Closure round one rebuilt both levels (slice run 12 from 
 | pass-through latency | at most 4 cycles | 3 | same |
 | wakeup | lookup to pair-ready | 2 cycles | same |
 | peak workload | every port, checkpoint write and pass-through bit toggling each cycle | every port busy every cycle, every data bit toggling; no clock gate open without a write | `make checks-gates` |
-| checkpoint BIST on the final netlist | passes | passes at both levels (sign-off gatesim) | slice run 12, top run 14 |
+| checkpoint BIST on the final netlist | passes, and reports an array fault | passes at both levels, with a fault planted in one array reported (sign-off gatesim) | slice run 14, top run 17 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| SLVT share | at most 35% | slice 0%, top 14.0% | `make checks-targets` |
-| outline | about 1.5:1, long edge north; at most 7,020 um2 (slice) and 72,860 um2 (top) | slice 7,019.2 um2; top 332.316 x 219.240 um (72,857 um2), 1.516:1 | slice run 12, top run 14 |
-| slice utilization | 46% at the start | 46.0% at the floorplan, 51.7% routed | slice run 12 |
-| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 0.74% (0.592% at the workload), top 2.41% (1.93% on VSS at the workload, against 1.8%), 3.15% in all | slice run 12, top run 14 |
-| slew | 320 ps | slice met; top 377 pins over at SS (worst 535 ps), 135 of their 142 nets the bus wires across the slices | slice run 12, top run 14 |
-| clock slew at TT | 60 ps | slice 74.6 ps (7 of 1,780 pins over), top met | slice run 12, top run 14 |
-| slice clock insertion | about 350 ps (re-derived in the specification) | 352 ps on average (317 to 388 ps); the slices' registers 26 ps after the top's (limit 62.5 ps) | `make checks-targets` |
-| router markers, DRC, LVS | clean | slice: 11 router markers and 6 shorts in the storage columns, 4 judged DRC markers (M4.S.1), 5 LVS shorts; top: no router marker, 16 judged DRC markers, all at the slice's own router markers inside the slices (no M4.W.3; 2,206 in top run 12), LVS clean. The DRC deck runs on the windows that sign-off draws, and rules that stock blocks also break are not judged | slice run 12, top run 14 |
-| flat timing across the levels | setup and hold met in both modes | met in both modes: func setup +35.9 ps (SS), hold +5.5 ps (FF); shift hold +12.1 ps (FF) | `make checks-flat-timing` on slice run 12, top run 14 |
+| SLVT share | at most 35% | slice 0%, top 13.9% | `make checks-targets` |
+| outline | about 1.5:1, long edge north; at most 7,020 um2 (slice) and 72,860 um2 (top) | slice 7,019.2 um2; top 332.316 x 219.240 um (72,857 um2), 1.516:1 | slice run 14, top run 17 |
+| slice utilization | 46% at the start | 46.0% at the floorplan, 51.7% routed | slice run 14 |
+| power at the workload | | slice 14.3 mW, top 125.3 mW with the eight slices | slice run 14, top run 17 |
+| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 0.74% (0.592% at the workload), top 2.01% (1.61% on VSS at the workload), 2.75% in all | slice run 14, top run 17 |
+| slew | 320 ps | slice met; top 6 pins over at SS (worst 398 ps), on repair buffers of long nets in the middle channel and the west column (377 pins in top run 14) | slice run 14, top run 17 |
+| clock slew at TT | 60 ps | slice 74.7 ps (7 of 1,780 pins over), top met (31.0 ps) | slice run 14, top run 17 |
+| port skew | 62.5 ps | slice met; top 64.2 ps at FF (45 of 785 port registers over) | slice run 14, top run 17 |
+| slice clock insertion | about 350 ps (re-derived in the specification) | 351 ps on average (317 to 388 ps); the slices' registers 22 ps before the top's (limit 62.5 ps) | `make checks-targets` |
+| router markers, DRC, LVS | clean | slice clean; top one router marker (M4 spacing at slice 4's west edge), DRC and LVS clean. The DRC deck runs on the windows that sign-off draws, and rules that stock blocks also break are not judged | slice run 14, top run 17 |
+| flat timing across the levels | setup and hold met in both modes | missed: func setup -9.1 ps at SS on 3 endpoints (`u_tags.t1_index` to the slices' stage-2 select), hold -35.2 ps at FF on 86 endpoints (func) and -27.2 ps on 59 (shift), all at the top's scoreboard | `make checks-flat-timing` on slice run 14, top run 17 |
 | scan chains | flush on the final netlists | 4 slice chains and 36 top chains flush | `make checks-scan` |
 | control outputs after reset | never unknown | none unknown on the final netlist | `make checks-xprop` |
+| hand-off views | built and read back | both levels built by `make handoff`; the read-back fails one of its items, the top's clock latency 10.6 ps under the flat arrivals at SS | `make checks-handoff` |
 
-Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage, and `make signoff`, which ran every step from an empty build folder in the first full pass; it has not yet run as one command on this round's flows, whose stages were run by make and whose sign-off runs were started by hand. The slice closes timing in both modes at every corner, slew, IR drop and power; its detailed route takes 65 minutes (215 before). The workload is the requirements' peak and the storage's clock gates open only where a write lands (`make checks-gates`, which fails on both of its forced faults every run). The top closes timing in both modes at every corner, clock slew, crossings, routing, macros, power and LVS in its own run; flat timing across both levels closes in both modes at SS and FF; the slice's clock insertion and the clock balance across the levels meet their targets, and the grid takes the M7 share that the grid note gives (4.47%).
+Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage, the hand-off views, and `make signoff`, which ran as one command from a clean checkout in this round. The slice closes timing in both modes at every corner, slew, IR drop, power, routing, DRC and LVS. The top closes setup in both modes, IR drop (the M7 pair down the lane's centre took it from 1.93% to 1.61%), its DRC and LVS, power, crossings and clock slew, and the buffer beside each pass-through register took its slew misses from 377 pins to 6. The workload is the requirements' peak and the storage's clock gates open only where a write lands (`make checks-gates`).
 
-Open, all listed in `signoff/pending`: the top's slew, where the load-return bus's wires across the slices are driven by a pass-through register's QN of one drive strength (a buffer beside each register, tried to routing in a scratch build, gave 240 ps at worst against 535 ps, and is kept on the branch `wip-bus-drivers`, not yet in the flow); the top's IR drop (1.93% on VSS against 1.8%), now at the north strip's cells under the lane, which has no M7 pair; the slice's 11 router markers and 6 shorts in its storage columns around entry 51, with the DRC and LVS markers they make at both levels; the slice's clock slew at TT (74.6 ps on 7 pins); and the top's levels check, which waits on the slice. The block's IR drop at 1.25 times the peak (3.15% against 3%) follows the top's.
+Open: the slice's clock slew at TT, which three attempts missed (the tree's clusters put three registers 51 to 59 um from their leaf buffers, and a diameter bound on them needs a rebuild from the tree); the top's hold and port skew at FF, both on the scoreboard registers behind one leaf of the tree that a repair buffer made 127 ps late (the top's ECO stage now repairs hold on the routed wires, but has not finished a run); the top's one router marker; the top's slew on 6 pins, repair buffers of long nets in the middle channel and the west column; the top's levels check, which waits on the slice; the hand-off view's clock latency, since the slice's views take its tree at an ideal slew on its clock pin. Each stands in `signoff/pending` or in the run record.
 
 ## Tools
 
@@ -52,7 +55,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its hand-off views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then `make checks`. It takes about four hours: in slice run 12 the slice's detailed routing took 65 minutes on eleven threads and its ECO stage 49 minutes on five, and the top about 85 minutes on ten. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
+It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. From an empty build folder it takes about five hours; in this round the slice's ECO stage took 52 minutes on seven threads, the top 68 minutes on ten from synthesis to GDS, and the top's sign-off run 53 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
 
 ## Test command
 
@@ -68,6 +71,7 @@ It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at
 | `model/`, `tb/` | reference model, testbench, array and clock-gate models |
 | `constraints/` | SDC by level and mode |
 | `flow/rf_slice/`, `flow/moundel_rf/` | synthesis settings and the OpenROAD stages of each level |
+| `flow/handoff/` | the hand-off views of both levels |
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check and the project's own checks |
 | `runs/` | run table, run records and pictures |
