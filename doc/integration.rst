@@ -67,12 +67,12 @@ written by the view's own script and not by ``write_timing_model``, which
 gave the top's ``clk`` a maximum without the slices' own trees. Each is the
 earliest or latest register of the block, where a register inside a slice
 counts as the arrival at the slice's clock pin plus the slice view's own
-clock tree path. At SS in top run 14 on slice run 12 after its ECO, the
-top's view gives ``clk`` 370.1 to 464.6 ps to its registers on the rising
-edge, and flat timing 370.1 to 478.1 ps.
+clock tree path. At SS in top run 17 on slice run 14, the top's view
+gives the earliest rising edge at 374.9 ps, where flat timing gives
+385.5 ps at a slice's register.
 
-The read-back was last run on copies of slice run 12 after its ECO and of
-top run 14 (*Hand-off views*, in the run records). The SDC files source the
+The read-back was last run by ``make signoff`` on slice run 14 and top
+run 17 (*Closure, round two*, in the run records). The SDC files source the
 sign-off command's ``sdc.tcl`` for the mean clock arrival at the registers,
 which chip integration needs as well.
 
@@ -289,8 +289,8 @@ in the functional mode.
 The scan flops have an inverting output, so every flop inverts the bit it
 passes on, and a chain of even length returns its input uninverted. The slice
 chains hold about 445 flops each. The chains are stitched in the layout flow,
-so they exist in the final netlist only, and the lengths of the top's chains
-are not yet known.
+so they exist in the final netlist only. ``make checks-scan`` flushes every
+chain of both final netlists and gives their lengths.
 
 9 Known limits of the views
 ===========================
@@ -300,27 +300,23 @@ The delivered views have the following limits.
 - ``fakeram7_64x28`` has a single Liberty view, typical at 0.7 V and 25 C,
   with constant timing tables. The array paths are timed with that view at
   every corner, with a derate of 10% in place of 5%, and each array's power is
-  an assumed 1.5 mW. Every timing, power and IR figure that involves the arrays
+  its Liberty figure (about 2.28 mW at the workload). Every timing, power and IR figure that involves the arrays
   is therefore an estimate.
 - The top is timed with the slice's Liberty as a black box. Flat timing across
   the two levels is the project's own check (``make checks-flat-timing``).
 - In the shift mode every clock gate has ``SE`` held at 1. OpenSTA then
   passes no rising edge through the gate, so the registers behind the held
   gates launch nothing in ``sta`` and their paths are left untimed, 1,851
-  endpoints in the slice and 1,280 in the top (slice run 12 after its ECO,
-  top run 14). Sign-off times them, and the
-  functional mode times the same endpoints. The read-back counts them apart
-  and fails on any other unconstrained endpoint.
+  endpoints in the slice and 1,280 in the top (slice run 14, top run 17).
+  Sign-off times them, and the functional mode times the same endpoints.
+  The read-back counts them apart and fails on any other unconstrained
+  endpoint.
 - The slice's Liberty views take its clock tree paths at an ideal slew on
   its clock pin. Inside the top the slices' registers are clocked up to
-  13.5 ps (rising edge) and 16.6 ps (falling edge) later at SS than the top's
-  view gives in top run 14, so its maximum clock tree paths are short by as
-  much.
+  10.6 ps (rising edge) and 12.2 ps (falling edge) later at SS than the top's
+  view gives in top run 17, so its clock tree paths are short by as much.
 - Each level has 25 dummy loads of the clock tree whose outputs have no net,
   so they have no parasitics in the SPEF.
-- The first routed top (top run 10) was built on the slice's views from its
-  clock-tree stage, so its tree is balanced against an early estimate of the
-  slice's insertion delay, 76 ps short of the routed slice's.
 - Both levels' power, IR drop, timing after routing and DRC and LVS results
   are measured but not signed off (``signoff/pending``).
 - The slice's abstract blocks M1 to M6 over its whole outline. Above the slices
