@@ -251,6 +251,6 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        estimate.
      - high
      - The top's ECO stage repairs hold on the routed wires and routes the
-       nets at the router's markers again; its first run stopped on
-       DRT-1231, and its second had not finished (open).
+       nets at the router's markers again; both of its runs stopped on
+       DRT-1231, a pin without an access point (open).
      - the top's sign-off slack and clock checks, top run 17

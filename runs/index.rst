@@ -140,6 +140,6 @@ from synthesis to GDS.
 =========
 
 The top's ECO stage (``5_3_eco``) has not completed a run and is left out of
-``make signoff``; its first run, on top run 17, was still routing when the
-round ended. The bench's ten runs pass on the RTL and on both netlists and
+``make signoff``; both of its runs on top run 17 stopped in detailed routing
+on DRT-1231. The bench's ten runs pass on the RTL and on both netlists and
 are not counted in these tables.

@@ -190,9 +190,13 @@ route fell from 966 markers to 39 in two passes before it stopped::
 
   [ERROR DRT-1231] Pin u_passthrough.middle_data\[106\]$_DFF_P_/SI does not have access point
 
-The stage now destroys the wires of the net at such a pin and routes again,
-up to four times. That second run had not finished when this round ended, so
-the stage stays out of ``make signoff``.
+A second run routed again once the router stopped, after destroying the
+wires of the net at the pin named. It stopped in the same way, and the stage
+could not find the pin's name in its own log, which the tool writes in
+blocks, so it failed with ``eco: DRT-1231 without a pin``. The retry was
+taken out again. The next attempt destroys every signal wire and keeps the
+global routes, or routes again the nets of every cell beside the new
+buffers before the first route. The stage stays out of ``make signoff``.
 
 The project's own checks on the same run gave::
 
@@ -225,8 +229,8 @@ runs, each with a fault planted in one array and reported, for example::
 - The slice's clock slew at TT (74.7 ps on 7 pins, section 2): the next
   attempt bounds the tree's cluster diameter, which rebuilds the slice from
   its tree.
-- The top's hold at FF and port skew at FF (section 5): the ECO stage's first
-  run must finish and be judged, and the long branch behind
+- The top's hold at FF and port skew at FF (section 5): the ECO stage must
+  get past DRT-1231 and be judged, and the long branch behind
   ``max_length3179`` should not arise in the tree.
 - The top's router marker, M4 spacing between ``net2584`` and slice 4's west
   edge at (23.97, 123.93) um.

@@ -68,35 +68,11 @@ set_global_routing_layer_adjustment M8 1.0
 unset_dont_use [get_lib_cells $hold_cells]
 eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers
 
-# The router can stop with DRT-1231 on a pin whose net the repair did not
-# touch (top run 17's first ECO: u_passthrough.middle_data[106]/SI). The
-# wires of that pin's net are destroyed as well, and the route runs again.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set log_file $build/logs/5_3_eco.log
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-                 -droute_end_iter 7 -verbose 1} message]} break
-  if {![string match *DRT-1231* $message] || $attempt == 4} {
-    error "eco: detailed route failed: $message"
-  }
-  set handle [open $log_file]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {![llength $pins]} {
-    error "eco: DRT-1231 without a pin in $log_file"
-  }
-  set pin_name [string map {\\ {}} [lindex $pins end]]
-  set separator [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance for $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
-}
+detailed_route \
+  -output_drc $build/reports/5_3_eco_drc.rpt \
+  -droute_end_iter 7 \
+  -verbose 1
 
 if {![design_is_routed]} {
   error "some nets are left unrouted"

@@ -45,7 +45,7 @@ Nothing is signed off, and release 1.0 has not been made. Closure round two ran 
 
 Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage, the hand-off views, and `make signoff`, which ran as one command from a clean checkout in this round. The slice closes timing in both modes at every corner, slew, IR drop, power, routing, DRC and LVS. The top closes setup in both modes, IR drop (the M7 pair down the lane's centre took it from 1.93% to 1.61%), its DRC and LVS, power, crossings and clock slew, and the buffer beside each pass-through register took its slew misses from 377 pins to 6. The workload is the requirements' peak and the storage's clock gates open only where a write lands (`make checks-gates`).
 
-Open: the slice's clock slew at TT, which three attempts missed (the tree's clusters put three registers 51 to 59 um from their leaf buffers, and a diameter bound on them needs a rebuild from the tree); the top's hold and port skew at FF, both on the scoreboard registers behind one leaf of the tree that a repair buffer made 127 ps late (the top's ECO stage now repairs hold on the routed wires, but has not finished a run); the top's one router marker; the top's slew on 6 pins, repair buffers of long nets in the middle channel and the west column; the top's levels check, which waits on the slice; the hand-off view's clock latency, since the slice's views take its tree at an ideal slew on its clock pin. Each stands in `signoff/pending` or in the run record.
+Open: the slice's clock slew at TT, which three attempts missed (the tree's clusters put three registers 51 to 59 um from their leaf buffers, and a diameter bound on them needs a rebuild from the tree); the top's hold and port skew at FF, both on the scoreboard registers behind one leaf of the tree that a repair buffer made 127 ps late (the top's ECO stage now repairs hold on the routed wires, but its router stopped on a pin without an access point, DRT-1231, in both of its runs); the top's one router marker; the top's slew on 6 pins, repair buffers of long nets in the middle channel and the west column; the top's levels check, which waits on the slice; the hand-off view's clock latency, since the slice's views take its tree at an ideal slew on its clock pin. Each stands in `signoff/pending` or in the run record.
 
 ## Tools
 
