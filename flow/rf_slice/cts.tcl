@@ -129,9 +129,41 @@ proc nearest_leaf {iterm leaves} {
 # Sink clustering can put a register in a cluster tens of microns away,
 # which repair_clock_nets then reaches through a long-wire buffer, about
 # 80 ps late. Such a register moves to the nearest leaf of the free-running
-# tree, and the buffer left without a load goes.
+# tree, and the buffer left without a load goes. Where even the nearest
+# leaf's buffer stands farther than the reach, the register takes a leaf
+# buffer of its own beside it, fed from the net ahead of that nearest leaf:
+# in slice run 14 the read ports' stage-2 valid registers, moved 59 um onto
+# a leaf, gave that leaf 74.7 ps of clock slew at TT. Stranded registers
+# within half the reach of each other share one such buffer.
+proc far_leaf_buffer {name iterms leaves} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        incr x [expr {$px / [llength $iterms]}]
+        incr y [expr {$py / [llength $iterms]}]
+    }
+    lassign [nearest_leaf [lindex $iterms 0] $leaves] best best_distance
+    set feed [[[[driver_of $best] getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on %s through %s, %d registers, nearest leaf %s %.1f um away" \
+        [join [lmap iterm $iterms {[$iterm getInst] getName}] ", "] [$feed getName] $name \
+        [llength $iterms] [$best getName] [microns $best_distance]]
+}
+
 set leaves [ungated_leaves $clock_net]
 set limit [expr {round($cts_leaf_reach * $dbu)}]
+set stranded {}
 foreach net $leaves {
     set driver [driver_of $net]
     foreach iterm [$net getITerms] {
@@ -139,12 +171,32 @@ foreach net $leaves {
         if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
         if {[distance $iterm $driver] <= $limit} continue
         lassign [nearest_leaf $iterm $leaves] best best_distance
+        if {$best_distance > $limit} {
+            lappend stranded $iterm
+            continue
+        }
         if {$best eq $net} continue
         $iterm disconnect
         $iterm connect $best
         puts [format "cts: %s moved to %s, %.1f um away" [[$iterm getInst] getName] \
             [$best getName] [microns $best_distance]]
     }
+}
+set far_index 0
+while {[llength $stranded]} {
+    set first [lindex $stranded 0]
+    set group {}
+    set rest {}
+    foreach iterm $stranded {
+        if {[distance $iterm $first] <= $limit / 2} {
+            lappend group $iterm
+        } else {
+            lappend rest $iterm
+        }
+    }
+    far_leaf_buffer clock_far$far_index $group $leaves
+    set stranded $rest
+    incr far_index
 }
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
