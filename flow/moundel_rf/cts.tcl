@@ -198,6 +198,75 @@ clock_tree_synthesis \
   -distance_between_buffers 30 \
   -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# repeaters far from their loads
+# ----------------------------------------------------------------------------
+
+# The tree's net repair (-repair_clock_nets) puts its buffers beside the
+# driver of the net it splits, so the long wire stays behind the new buffer.
+# In top run 17 one such BUFx16f (max_length3179) stood in the middle
+# channel at x = 60 um and drove twelve leaf buffers of the west column,
+# 35 to 56 um away: the extracted wire had 2.7 kOhm to its far end, and those
+# leaves came about 100 ps later than the others, which missed hold at FF by
+# 27 ps and port skew by 2 ps. A repair buffer that drives a cluster of
+# loads (each within 1.5 reaches of their centre) whose centre lies farther
+# than the reach from it, and outside the slices, moves to that centre.
+set repeater_reach 20.0
+proc repair_buffer_moves {} {
+  set moves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^(max_length|wire|load_slew)} [$inst getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    lassign [$driver getAvgXY] found dx dy
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + double($px) / [llength $sinks]}]
+      set y [expr {$y + double($py) / [llength $sinks]}]
+    }
+    set reach [ord::dbu_to_microns [expr {round(abs($x - $dx) + abs($y - $dy))}]]
+    if {$reach <= $::repeater_reach} continue
+    # only a cluster of loads, whose centre lies outside the slices
+    set spread 0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found px py
+      set spread [expr {max($spread, abs($px - $x) + abs($py - $y))}]
+    }
+    if {[ord::dbu_to_microns [expr {round($spread)}]] > 1.5 * $::repeater_reach} continue
+    set inside 0
+    foreach box [slice_boxes] {
+      lassign $box xl yl xh yh
+      set cx [ord::dbu_to_microns [expr {round($x)}]]
+      set cy [ord::dbu_to_microns [expr {round($y)}]]
+      if {$cx > $xl && $cx < $xh && $cy > $yl && $cy < $yh} {
+        set inside 1
+      }
+    }
+    if {$inside} continue
+    lappend moves [list $inst [expr {round($x)}] [expr {round($y)}] $reach [llength $sinks]]
+  }
+  return $moves
+}
+foreach move [repair_buffer_moves] {
+  lassign $move inst x y reach sinks
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  puts [format "cts: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d loads %.1f um away" \
+    [$inst getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $sinks $reach]
+}
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
