@@ -35,4 +35,13 @@ if {[info exists ::clock_tree_built]} {
     set_clock_latency -source 0 [all_clocks]
 }
 
+# The top drives each slice's clock pin through a BUFx16f for four slices,
+# and the slice's tree takes that slew, not an ideal edge: on top run 17's
+# extracted wires the pins read 73 to 84 ps at SS and 52 to 66 ps at FF, and
+# with an ideal edge the top's view came 10.6 ps short of the flat arrivals
+# at SS. The worst pin's figure is applied; at TT, which top run 17 did not
+# extract apart, the mean of the two.
+array set clock_pin_slew {slow 84 typical 75 fast 66}
+set_input_transition $clock_pin_slew($corner) [get_ports $clock_port]
+
 write_timing_model -library_name rf_slice_$corner -cell_name rf_slice $view
