@@ -114,7 +114,7 @@ Closure review
 
 The first full pass (slice run 11, top run 12) was reviewed against its own
 sign-off reports, and the following faults held (C1 to C6). Closure rounds
-one and two, and the read-back of the hand-off views, added C7 to C11. Each
+one and two, and the read-back of the hand-off views, added C7 to C11, and round three C12. Each
 names the run that covers it, and *Moundel-RF runs* keeps the records.
 
 .. list-table::
@@ -200,19 +200,21 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        nets at the last markers again (22 to 11).
      - slice run 12's detailed route and ECO
    * - C7
-     - The slice's clock slew at TT stayed over 60 ps on 7 pins (74.7 ps)
-       through three attempts. The tree's clustering put the read ports'
-       stage-2 valid registers on two leaves whose buffers stand 51 to 59 um
-       away, beside their other loads, and the leaves' routed wires are slower
-       than the tree's estimate.
+     - The slice's clock slew at TT stayed over 60 ps through four attempts.
+       In slice run 14 the tree had moved the read ports' stage-2 valid
+       registers onto leaves 59 um away (74.7 ps on 7 pins). In slice run 15
+       three pins of a gated leaf of the checkpoint's thread-1 stage-3 clock,
+       whose registers span 96 um, read up to 72.4 ps, where the router drew
+       53 um of the leaf on M2 (2.5 um in slice run 14, same tree).
      - medium
-     - None landed. Sizing at the tree on estimated wires, the tree's
-       double-spacing rule on every clock net, and sizing with a far-load
-       buffer in the ECO on extracted wires all missed (the last made it
-       88.7 ps once the nets were routed again). A diameter bound on the
-       tree's clusters is next (open).
-     - the slice's sign-off clock checks, slice runs 11 to 14
-       (*Moundel-RF runs*, closure round two)
+     - A register that no leaf buffer reaches within 30 um gets a leaf
+       buffer of its own (slice run 15). Still open: the same rule for the
+       leaves behind clock gates, and clock wires kept off M2 in detailed
+       routing. Sizing at the tree on estimated wires, the double-spacing
+       rule on every clock net, and sizing with a far-load buffer in the ECO
+       missed before.
+     - the slice's sign-off clock checks, slice runs 11 to 15
+       (*Moundel-RF runs*, closure rounds two and three)
    * - C8
      - The top's Liberty view from ``write_timing_model`` gave ``clk`` a
        maximum clock tree path (95.3 ps at SS) below its minimum (370.1 ps):
@@ -224,13 +226,17 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        slice view's own path.
      - ``make checks-handoff`` (*Hand-off views*)
    * - C9
-     - The slice's Liberty views take its clock tree at an ideal slew on the
-       clock pin, so the top's view is 13.5 ps short of the flat arrivals at
-       SS (464.6 ps against 478.1 ps), and the top's tree was balanced on the
-       same figure.
+     - The slice's Liberty views took its clock tree at an ideal slew on the
+       clock pin, so the top's view was 13.5 ps short of the flat arrivals
+       at SS (464.6 ps against 478.1 ps), and the top's tree was balanced
+       on the same figure.
      - low
-     - None yet: the slice's view script must apply the slew that the top
-       delivers at the slice's clock pin (open).
+     - The slice's view script sets the clock pin's transition that the top
+       delivers (84, 75 and 66 ps at SS, TT and FF, from top run 17's
+       extracted wires); on slice run 14's database the slow view's clock
+       tree paths grew by 13.1 ps. ``make checks-handoff`` on slice run 15
+       and top run 20: the top's view gives 392.8 ps of latency where flat
+       timing gives 390.7 ps. Closed.
      - ``make checks-handoff``, clock latency against flat arrivals
    * - C10
      - In the shift mode the test enable holds the storage's and the top's
@@ -245,12 +251,26 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
      - ``make checks-handoff`` and its held-gate bad case
    * - C11
      - Top run 17 missed hold at FF by 27.2 ps on 37 endpoints and port skew
-       at FF by 1.7 ps, on the scoreboard's registers behind one leaf of the
-       tree that a BUFx16f from the tree's net repair made 127 ps late, and
-       the flow's hold repair after global routing left -15.8 ps on its own
-       estimate.
+       at FF by 1.7 ps, on the scoreboard's registers behind twelve leaves
+       of the tree that a BUFx16f from the tree's net repair
+       (``max_length3179``) drove from the middle channel, 35 to 56 um away,
+       over 2.7 kOhm of extracted wire: about 100 ps late.
      - high
-     - The top's ECO stage repairs hold on the routed wires and routes the
-       nets at the router's markers again; both of its runs stopped on
-       DRT-1231, a pin without an access point (open).
-     - the top's sign-off slack and clock checks, top run 17
+     - A repair buffer that drives a cluster of loads far from it moves to
+       their centre at the tree (top run 19 at global routing: hold at FF
+       +13.6 ps before repair, against -1.3 ps in top run 17). Top run 20
+       meets hold at FF (+11.8 ps in its sign-off run); port skew now
+       misses at the east end instead (C12). The top's ECO stage stopped on
+       DRT-1231 in all three of its runs and stays out of ``make signoff``.
+     - the top's sign-off slack and clock checks, top runs 17 and 20
+   * - C12
+     - The top's east end, which the tree reaches through six repeaters
+       along the middle channel, is balanced against the other registers at
+       SS on the tree's M5 wire estimate only. In top run 20 it came about
+       20 ps late at FF at the estimate, and the routed repeaters added
+       31 ps more (18 ps on the first repeater's net, drawn 32.5 um on M2):
+       port skew 75.7 ps at SS, 37 of 784 port registers over 62.5 ps.
+     - high
+     - Open. The next change balances the east end at both corners and on
+       wires nearer to the routed ones (*Closure, round three*, section 2).
+     - the top's port-skew check, top run 20

@@ -128,6 +128,10 @@ table; *Moundel-RF runs* keeps the records.
      -
 
 Both levels meet their shares, and the block its 3% (``make checks-targets``).
+Round three's sign-off runs, on the same grids, gave 0.591% (0.74% at
+1.25 x) for slice run 15 at 14.31 mW and 1.63% (2.04% at 1.25 x) for top
+run 20 at 125.2 mW, 2.779% in all; the split by rail and the worst places
+were not read from those runs.
 
 The slice is fed at its M6 straps under each of the top's M7 pairs (nine
 taps). Its worst drop lies at the arrays under the first tap, where the via

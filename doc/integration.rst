@@ -67,12 +67,13 @@ written by the view's own script and not by ``write_timing_model``, which
 gave the top's ``clk`` a maximum without the slices' own trees. Each is the
 earliest or latest register of the block, where a register inside a slice
 counts as the arrival at the slice's clock pin plus the slice view's own
-clock tree path. At SS in top run 17 on slice run 14, the top's view
-gives the earliest rising edge at 374.9 ps, where flat timing gives
-385.5 ps at a slice's register.
+clock tree path. In top run 20 on slice run 15, the top's view gives a
+latency of 392.8 ps where flat timing gives 390.7 ps (374.9 against
+385.5 ps in top run 17, before the slice's views took the clock pin's
+slew).
 
-The read-back was last run by ``make signoff`` on slice run 14 and top
-run 17 (*Closure, round two*, in the run records). The SDC files source the
+The read-back was last run by ``make signoff`` on slice run 15 and top
+run 20 (*Closure, round three*, in the run records). The SDC files source the
 sign-off command's ``sdc.tcl`` for the mean clock arrival at the registers,
 which chip integration needs as well.
 
@@ -307,14 +308,16 @@ The delivered views have the following limits.
 - In the shift mode every clock gate has ``SE`` held at 1. OpenSTA then
   passes no rising edge through the gate, so the registers behind the held
   gates launch nothing in ``sta`` and their paths are left untimed, 1,851
-  endpoints in the slice and 1,280 in the top (slice run 14, top run 17).
+  endpoints in the slice and 1,280 in the top (slice run 14, top run 17;
+  not recounted since).
   Sign-off times them, and the functional mode times the same endpoints.
   The read-back counts them apart and fails on any other unconstrained
   endpoint.
-- The slice's Liberty views take its clock tree paths at an ideal slew on
-  its clock pin. Inside the top the slices' registers are clocked up to
-  10.6 ps (rising edge) and 12.2 ps (falling edge) later at SS than the top's
-  view gives in top run 17, so its clock tree paths are short by as much.
+- The slice's Liberty views take its clock tree paths at a fixed slew on
+  its clock pin, the worst that top run 17's extracted wires gave (84 ps at
+  SS, 75 ps at TT, 66 ps at FF). A top that drives the slices' clock pins
+  with a slower edge gets clock tree paths that are short by the
+  difference.
 - Each level has 25 dummy loads of the clock tree whose outputs have no net,
   so they have no parasitics in the SPEF.
 - Both levels' power, IR drop, timing after routing and DRC and LVS results

@@ -36,6 +36,7 @@ run  netlist   entries  stage reached       WNS ps  TNS ps  hold ps  overflow   
 12   RTL       80       final, GDS          +8.2    0.0     +5.4     0, 48.0% usage          11   3544 (52%)  137m   *Closure, round one*
 13   RTL       80       final, GDS          \-      0.0     -25.1    0, 48.0% usage          0    3544 (52%)  43m    *Closure, round two*
 14   RTL       80       final, GDS          +9.0    0.0     +5.3     0, 48.0% usage          0    3544 (52%)  52m    *Closure, round two*
+15   RTL       80       final, GDS          +23.6   0.0     +5.3     0, 48.0% usage          0    3544 (52%)  104m   *Closure, round three*
 ===  ========  =======  ==================  ======  ======  =======  ======================  ===  ==========  =====  ====================================================
 
 Run 7 differs from run 6 in the placement density only (0.60 in place of 0.55).
@@ -70,6 +71,11 @@ leaves the clock alone and adds a second round of extraction and repair. Its
 figures are those of its whole sign-off run in ``make signoff``, and the
 times are the wall clock of the ECO stage through the hand-off views, on
 eight threads (run 13) and seven (run 14).
+Run 15 is run 14 again from its clock tree, in a scratch checkout on
+eleven threads, with a leaf buffer of its own for each register that no leaf
+reaches within 30 um. Its figures are those of its whole sign-off run in
+``make signoff``, and its time is the wall clock of make from the tree
+through the hand-off views.
 
 2 moundel_rf
 ============
@@ -96,6 +102,9 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 15   RTL       302.29 x 23.22  5_1_global_route  +0.2    0.0     +12.6    0, 13.8% M7 usage        \-   \-        332.3 x 219.2  \-     *Closure, round two*
 16   RTL       302.29 x 23.22  5_2, stopped      \-      \-      \-       \-                       \-   \-        332.3 x 219.2  \-     *Closure, round two*
 17   RTL       302.29 x 23.22  final, GDS        +44.0   0.0     -27.2    0, 13.9% M7 usage        1    1568.5    332.3 x 219.2  68m    *Closure, round two*
+18   RTL       302.29 x 23.22  5_1_global_route  +34.9   0.0     +13.3    0, 14.0% M7 usage        \-   \-        332.3 x 219.2  \-     *Closure, round three*
+19   RTL       302.29 x 23.22  5_1_global_route  +35.5   0.0     +14.4    0, 13.9% M7 usage        \-   \-        332.3 x 219.2  \-     *Closure, round three*
+20   RTL       302.29 x 23.22  final, GDS        +32.9   0.0     +11.8    0, 13.9% M7 usage        0    1572.0    332.3 x 219.2  65m    *Closure, round three*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -136,10 +145,22 @@ checkout of ``00ad778`` on slice run 14's views, on ten threads; its figures
 are those of its whole sign-off run, and its time is the wall clock of make
 from synthesis to GDS.
 
+Runs 18 and 19 are trials of the top's tree on slice run 14's views, from
+top run 17's placement, in scratch checkouts on three threads each, stopped
+after global routing; their figures are the flow's estimates after global
+routing's repair. Run 18 takes the clock wires at the platform's estimate,
+run 19 moves the tree's repair buffers to their loads' centre. Run 20 is the
+top on slice run 15's views with run 19's change, built by ``make
+moundel_rf-final`` in the shared build folder on ten threads and reused by
+``make signoff``; its figures are those of its whole sign-off run, and its
+time is the wall clock of make from synthesis to GDS. The ECO stage's third
+run, on top run 17's routed database on four threads, is in *Closure, round
+three*, section 4.
+
 3 Not run
 =========
 
 The top's ECO stage (``5_3_eco``) has not completed a run and is left out of
-``make signoff``; both of its runs on top run 17 stopped in detailed routing
+``make signoff``; all three of its runs on top run 17 stopped in detailed routing
 on DRT-1231. The bench's ten runs pass on the RTL and on both netlists and
 are not counted in these tables.

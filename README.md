@@ -13,12 +13,12 @@ The specification is in `doc/`:
 
 ## Status
 
-Nothing is signed off, and release 1.0 has not been made. Closure round two ran one `make signoff` from a clean checkout of commit `00ad778`: it reused slice run 14 (the slice's stages, built in the same build folder from the same commit's flows), rebuilt the top from synthesis (top run 17), built the hand-off views and ran both sign-off runs and the project's own checks. The slice ends SIGNOFF OPEN, with only its clock slew at TT open. The top ends SIGNOFF FAIL: hold at FF (-27.2 ps), port skew at FF (64.2 ps against 62.5 ps) and one router marker fail without a pending row, since the top had passed them in round one, and its slew and levels checks are open. Of the project's own checks, the targets, scan, reset and gate checks pass, and flat timing and the hand-off views' read-back fail (below). The figures below come from that run; later commits change documents, run records, `signoff/pending` and the top's ECO stage, which is not in `make signoff` yet. The RTL is frozen at commit `71b4444`. The run record *Closure, round two* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
+Nothing is signed off, and release 1.0 has not been made. Closure round three ran one `make signoff` from a clean checkout of commit `48db2f9`: it reused slice run 15 and top run 20, built in the same build folder from the same commit's flows, built the hand-off views and ran both sign-off runs and the project's own checks. The slice ends SIGNOFF OPEN, with only its clock slew at TT open (3 pins). The top ends SIGNOFF FAIL on one item: the pending list still held a row for hold at FF, which the top now meets (+11.8 ps), and sign-off fails a row under which nothing fails. That row is removed in the next commit; `signoff run --only slack,design` on the same build then gave the result stated in the run record, but the top's whole run was not repeated. Its other misses are open in `signoff/pending`: port skew at SS (75.7 ps against 62.5 ps, the east end), slew on 8 pins, and the levels check, which follows the slice. Every project check passes, flat timing and the hand-off views' read-back among them. The figures below come from that run; later commits change documents, run records, pictures and `signoff/pending`. The RTL is frozen at commit `71b4444`. The run record *Closure, round three* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +9.0 ps, top +44.0 ps (sign-off, extracted) | slice run 14, top run 17 |
-| hold at SS and FF | 8 ps uncertainty | slice +5.3 ps (FF); top -27.2 ps at FF on 37 endpoints (+16.6 ps at SS) | slice run 14, top run 17 |
+| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +23.6 ps, top +32.9 ps (sign-off, extracted) | slice run 15, top run 20 |
+| hold at SS and FF | 8 ps uncertainty | slice +5.3 ps (FF); top +11.8 ps (FF) | slice run 15, top run 20 |
 | read throughput | 4 pairs a cycle | 4.000 | bench `+test=workload` (sign-off bench check) |
 | write throughput | 3 pairs a cycle | 3.000 | same |
 | checkpoint writes | 2 pairs a cycle | 2.000 | same |
@@ -26,26 +26,26 @@ Nothing is signed off, and release 1.0 has not been made. Closure round two ran 
 | pass-through latency | at most 4 cycles | 3 | same |
 | wakeup | lookup to pair-ready | 2 cycles | same |
 | peak workload | every port, checkpoint write and pass-through bit toggling each cycle | every port busy every cycle, every data bit toggling; no clock gate open without a write | `make checks-gates` |
-| checkpoint BIST on the final netlist | passes, and reports an array fault | passes at both levels, with a fault planted in one array reported (sign-off gatesim) | slice run 14, top run 17 |
+| checkpoint BIST on the final netlist | passes, and reports an array fault | passes at both levels, with a fault planted in one array reported (sign-off gatesim) | slice run 15, top run 20 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| SLVT share | at most 35% | slice 0%, top 13.9% | `make checks-targets` |
-| outline | about 1.5:1, long edge north; at most 7,020 um2 (slice) and 72,860 um2 (top) | slice 7,019.2 um2; top 332.316 x 219.240 um (72,857 um2), 1.516:1 | slice run 14, top run 17 |
-| slice utilization | 46% at the start | 46.0% at the floorplan, 51.7% routed | slice run 14 |
-| power at the workload | | slice 14.3 mW, top 125.3 mW with the eight slices | slice run 14, top run 17 |
-| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 0.74% (0.592% at the workload), top 2.01% (1.61% on VSS at the workload), 2.75% in all | slice run 14, top run 17 |
-| slew | 320 ps | slice met; top 6 pins over at SS (worst 398 ps), on repair buffers of long nets in the middle channel and the west column (377 pins in top run 14) | slice run 14, top run 17 |
-| clock slew at TT | 60 ps | slice 74.7 ps (7 of 1,780 pins over), top met (31.0 ps) | slice run 14, top run 17 |
-| port skew | 62.5 ps | slice met; top 64.2 ps at FF (45 of 785 port registers over) | slice run 14, top run 17 |
-| slice clock insertion | about 350 ps (re-derived in the specification) | 351 ps on average (317 to 388 ps); the slices' registers 22 ps before the top's (limit 62.5 ps) | `make checks-targets` |
-| router markers, DRC, LVS | clean | slice clean; top one router marker (M4 spacing at slice 4's west edge), DRC and LVS clean. The DRC deck runs on the windows that sign-off draws, and rules that stock blocks also break are not judged | slice run 14, top run 17 |
-| flat timing across the levels | setup and hold met in both modes | missed: func setup -9.1 ps at SS on 3 endpoints (`u_tags.t1_index` to the slices' stage-2 select), hold -35.2 ps at FF on 86 endpoints (func) and -27.2 ps on 59 (shift), all at the top's scoreboard | `make checks-flat-timing` on slice run 14, top run 17 |
+| SLVT share | at most 35% | slice 0%, top 13.8% | `make checks-targets` |
+| outline | about 1.5:1, long edge north; at most 7,020 um2 (slice) and 72,860 um2 (top) | slice 7,019.2 um2; top 332.316 x 219.240 um (72,857 um2), 1.516:1 | slice run 15, top run 20 |
+| slice utilization | 46% at the start | 46.0% at the floorplan | slice run 15 |
+| power at the workload | | slice 14.3 mW, top 125.2 mW with the eight slices | slice run 15, top run 20 |
+| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 0.74% (0.591% at the workload), top 2.04% (1.63% at the workload), 2.78% in all | slice run 15, top run 20 |
+| slew | 320 ps | slice met; top 8 pins over at SS (worst 368 ps at place2719/Y), on repair buffers of long nets in the middle channel and the west column | slice run 15, top run 20 |
+| clock slew at TT | 60 ps | slice 72.4 ps (3 of 1,780 pins over, on a gated leaf of the checkpoint), top met (49.0 ps) | slice run 15, top run 20 |
+| port skew | 62.5 ps | slice met (29.2 ps); top 75.7 ps at SS (37 of 784 port registers over, at the east end) | slice run 15, top run 20 |
+| slice clock insertion | about 350 ps (re-derived in the specification) | 349 ps on average (318 to 382 ps); the slices' registers 2 ps before the top's (limit 62.5 ps) | `make checks-targets` |
+| router markers, DRC, LVS | clean | clean at both levels. The DRC deck runs on the windows that sign-off draws, and rules that stock blocks also break are not judged | slice run 15, top run 20 |
+| flat timing across the levels | setup and hold met in both modes | met: func setup +22.7 ps (SS), hold +5.5 ps (FF, func) and +11.8 ps (FF, shift) | `make checks-flat-timing` on slice run 15, top run 20 |
 | scan chains | flush on the final netlists | 4 slice chains and 36 top chains flush | `make checks-scan` |
 | control outputs after reset | never unknown | none unknown on the final netlist | `make checks-xprop` |
-| hand-off views | built and read back | both levels built by `make handoff`; the read-back fails one of its items, the top's clock latency 10.6 ps under the flat arrivals at SS | `make checks-handoff` |
+| hand-off views | built and read back | both levels built by `make handoff` and read back; the top view's clock latency within 2.1 ps of the flat arrivals at SS | `make checks-handoff` |
 
-Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage, the hand-off views, and `make signoff`, which ran as one command from a clean checkout in this round. The slice closes timing in both modes at every corner, slew, IR drop, power, routing, DRC and LVS. The top closes setup in both modes, IR drop (the M7 pair down the lane's centre took it from 1.93% to 1.61%), its DRC and LVS, power, crossings and clock slew, and the buffer beside each pass-through register took its slew misses from 377 pins to 6. The workload is the requirements' peak and the storage's clock gates open only where a write lands (`make checks-gates`).
+Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage, the hand-off views with their read-back, and `make signoff`, which ran as one command from a clean checkout in this round. The slice closes timing in both modes at every corner, slew, IR drop, power, port skew, routing, DRC and LVS. The top closes setup and hold in both modes at every corner (the tree's repair buffer that made the west column's leaves 100 ps late now stands at its loads), IR drop, routing, DRC and LVS, power, crossings and clock slew. Flat timing across the levels passes, since the slice's views take the clock pin's real slew. All of the project's own checks pass.
 
-Open: the slice's clock slew at TT, which three attempts missed (the tree's clusters put three registers 51 to 59 um from their leaf buffers, and a diameter bound on them needs a rebuild from the tree); the top's hold and port skew at FF, both on the scoreboard registers behind one leaf of the tree that a repair buffer made 127 ps late (the top's ECO stage now repairs hold on the routed wires, but its router stopped on a pin without an access point, DRT-1231, in both of its runs); the top's one router marker; the top's slew on 6 pins, repair buffers of long nets in the middle channel and the west column; the top's levels check, which waits on the slice; the hand-off view's clock latency, since the slice's views take its tree at an ideal slew on its clock pin. Each stands in `signoff/pending` or in the run record.
+Open: the slice's clock slew at TT, which four attempts missed (the last gave each stranded register a leaf buffer of its own, and three pins of a gated checkpoint leaf whose wire the router drew on M2 came out at 72.4 ps); the top's port skew at SS, at the east end, which the tree balances at SS on estimated wires and which its routed repeaters along the middle channel make 31 ps later; the top's slew on 8 pins, repair buffers of long nets in the middle channel and the west column, since the top's ECO stage stopped on DRT-1231 in all three of its runs and is not in `make signoff`; the top's levels check, which waits on the slice; and a whole sign-off run of the top with its hold row gone. Each stands in `signoff/pending` or in the run record.
 
 ## Tools
 
@@ -55,7 +55,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. From an empty build folder it takes about five hours; in this round the slice's ECO stage took 52 minutes on seven threads, the top 68 minutes on ten from synthesis to GDS, and the top's sign-off run 53 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
+It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. From an empty build folder it takes about five hours; in this round the slice took 104 minutes on eleven threads from its tree to its views, the top 65 minutes on ten from synthesis to GDS, and the top's sign-off run 31 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
 
 ## Test command
 
