@@ -161,43 +161,76 @@ proc far_leaf_buffer {name iterms leaves} {
         [llength $iterms] [$best getName] [microns $best_distance]]
 }
 
-set leaves [ungated_leaves $clock_net]
-set limit [expr {round($cts_leaf_reach * $dbu)}]
-set stranded {}
-foreach net $leaves {
-    set driver [driver_of $net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
-        if {[distance $iterm $driver] <= $limit} continue
-        lassign [nearest_leaf $iterm $leaves] best best_distance
-        if {$best_distance > $limit} {
-            lappend stranded $iterm
-            continue
+# far_registers LEAVES: every register farther than the reach from its leaf
+# buffer moves to the nearest of LEAVES within the reach, or else takes a
+# leaf buffer of its own (far_leaf_buffer). LEAVES are the leaves of one
+# tree: the free-running one, or the subtree behind one clock gate, whose
+# registers may move only among that gate's leaves.
+proc far_registers {leaves} {
+    set limit [expr {round($::cts_leaf_reach * $::dbu)}]
+    set stranded {}
+    foreach net $leaves {
+        set driver [driver_of $net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+            if {[distance $iterm $driver] <= $limit} continue
+            lassign [nearest_leaf $iterm $leaves] best best_distance
+            if {$best_distance > $limit} {
+                lappend stranded $iterm
+                continue
+            }
+            if {$best eq $net} continue
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "cts: %s moved to %s, %.1f um away" [[$iterm getInst] getName] \
+                [$best getName] [microns $best_distance]]
         }
-        if {$best eq $net} continue
-        $iterm disconnect
-        $iterm connect $best
-        puts [format "cts: %s moved to %s, %.1f um away" [[$iterm getInst] getName] \
-            [$best getName] [microns $best_distance]]
+    }
+    while {[llength $stranded]} {
+        set first [lindex $stranded 0]
+        set group {}
+        set rest {}
+        foreach iterm $stranded {
+            if {[distance $iterm $first] <= $limit / 2} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        far_leaf_buffer clock_far$::far_index $group $leaves
+        set stranded $rest
+        incr ::far_index
     }
 }
+
 set far_index 0
-while {[llength $stranded]} {
-    set first [lindex $stranded 0]
-    set group {}
-    set rest {}
-    foreach iterm $stranded {
-        if {[distance $iterm $first] <= $limit / 2} {
-            lappend group $iterm
-        } else {
-            lappend rest $iterm
+far_registers [ungated_leaves $clock_net]
+
+# The same rule behind each clock gate. In slice run 15 a leaf behind the
+# checkpoint's thread-1 stage-3 gate served registers from x = 6 to 102 um,
+# and three of its clock pins read up to 72.4 ps of slew at TT once routed.
+# A register moves only among its own gate's leaves, and a new leaf buffer
+# is fed from the net ahead of a leaf buffer of that gate, never from ahead
+# of the gate itself, so a register whose leaf the gate drives directly is
+# left where it is.
+set gated_far 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set root [[$inst findITerm GCLK] getNet]
+    if {$root eq "NULL"} continue
+    set buffered {}
+    foreach net [ungated_leaves $root] {
+        if {[string match BUF* [[[[driver_of $net] getInst] getMaster] getName]]} {
+            lappend buffered $net
         }
     }
-    far_leaf_buffer clock_far$far_index $group $leaves
-    set stranded $rest
-    incr far_index
+    if {[llength $buffered] < 1} continue
+    set before $far_index
+    far_registers $buffered
+    incr gated_far [expr {$far_index - $before}]
 }
+puts "cts: $gated_far leaf buffers of their own behind clock gates"
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
