@@ -13,7 +13,7 @@ The specification is in `doc/`:
 
 ## Status
 
-Nothing is signed off, and release 1.0 has not been made. Closure round three ran one `make signoff` from a clean checkout of commit `48db2f9`: it reused slice run 15 and top run 20, built in the same build folder from the same commit's flows, built the hand-off views and ran both sign-off runs and the project's own checks. The slice ends SIGNOFF OPEN, with only its clock slew at TT open (3 pins). The top ends SIGNOFF FAIL on one item: the pending list still held a row for hold at FF, which the top now meets (+11.8 ps), and sign-off fails a row under which nothing fails. That row is removed in the next commit; `signoff run --only slack,design` on the same build then gave the result stated in the run record, but the top's whole run was not repeated. Its other misses are open in `signoff/pending`: port skew at SS (75.7 ps against 62.5 ps, the east end), slew on 8 pins, and the levels check, which follows the slice. Every project check passes, flat timing and the hand-off views' read-back among them. The figures below come from that run; later commits change documents, run records, pictures and `signoff/pending`. The RTL is frozen at commit `71b4444`. The run record *Closure, round three* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
+Nothing is signed off, and release 1.0 has not been made. Closure round three ran one `make signoff` from a clean checkout of commit `48db2f9`: it reused slice run 15 and top run 20, built in the same build folder from the same commit's flows, built the hand-off views and ran both sign-off runs and the project's own checks. The slice ends SIGNOFF OPEN, with only its clock slew at TT open (3 pins). The top ends SIGNOFF FAIL on one item: the pending list still held a row for hold at FF, which the top now meets (+11.8 ps), and sign-off fails a row under which nothing fails. That row was removed afterwards; a `signoff run --only slack,design` on the same build was started, but the machine was replaced before its result was read, so the top's run without the row has not been seen. Its other misses are open in `signoff/pending`: port skew at SS (75.7 ps against 62.5 ps, the east end), slew on 8 pins, and the levels check, which follows the slice. Every project check passes, flat timing and the hand-off views' read-back among them. The figures below come from that run; later commits change documents, run records, pictures and `signoff/pending`. The RTL is frozen at commit `71b4444`. The run record *Closure, round three* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Nothing is signed off, and release 1.0 has not been made. Closure round three ra
 
 Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage, the hand-off views with their read-back, and `make signoff`, which ran as one command from a clean checkout in this round. The slice closes timing in both modes at every corner, slew, IR drop, power, port skew, routing, DRC and LVS. The top closes setup and hold in both modes at every corner (the tree's repair buffer that made the west column's leaves 100 ps late now stands at its loads), IR drop, routing, DRC and LVS, power, crossings and clock slew. Flat timing across the levels passes, since the slice's views take the clock pin's real slew. All of the project's own checks pass.
 
-Open: the slice's clock slew at TT, which four attempts missed (the last gave each stranded register a leaf buffer of its own, and three pins of a gated checkpoint leaf whose wire the router drew on M2 came out at 72.4 ps); the top's port skew at SS, at the east end, which the tree balances at SS on estimated wires and which its routed repeaters along the middle channel make 31 ps later; the top's slew on 8 pins, repair buffers of long nets in the middle channel and the west column, since the top's ECO stage stopped on DRT-1231 in all three of its runs and is not in `make signoff`; the top's levels check, which waits on the slice; and a whole sign-off run of the top with its hold row gone. Each stands in `signoff/pending` or in the run record.
+Open: the slice's clock slew at TT, which four attempts missed (the last gave each stranded register a leaf buffer of its own, and three pins of a gated checkpoint leaf whose wire the router drew on M2 came out at 72.4 ps); the top's port skew at SS, at the east end, which the tree balances at SS on estimated wires and which its routed repeaters along the middle channel make 31 ps later; the top's slew on 8 pins, repair buffers of long nets in the middle channel and the west column, since the top's ECO stage stopped on DRT-1231 in all three of its runs and is not in `make signoff`; the top's levels check, which waits on the slice; and a sign-off run of the top with its hold row gone. Each stands in `signoff/pending` or in the run record.
 
 ## Tools
 
