@@ -13,7 +13,7 @@ The specification is in `doc/`:
 
 ## Status
 
-Closure round four (`make signoff` at commit `8e7e283`, slice run 16 with the far-register rule behind clock gates, top run 21 on its views): every check of the slice passed except one, which failed only because `signoff/pending` still listed its clock slew, now met; the top passed all but slew (5 pins at SS, worst 475 ps at place2885/A, open) and levels, and its port-skew row was likewise stale. Both stale rows are removed in the commit after it; neither level's sign-off run has been repeated without them, so neither is signed off yet. Slice run 16: setup +22.4 ps, hold +5.2 ps, 14.29 mW. Top run 21: setup +63.9 ps, hold +1.0 ps, 125.09 mW. The rest of this section and the table below still give round three's figures (commit `48db2f9`).
+Closure round four (`make signoff` at commit `8e7e283`, slice run 16 with the far-register rule behind clock gates, top run 21 on its views): every check of the slice passed except one, which failed only because `signoff/pending` still listed its clock slew, now met; the top passed all but slew (5 pins at SS, worst 475 ps at place2885/A, open) and levels, and its port-skew row was likewise stale. Both stale rows are removed in the commit after it. The slice's whole sign-off run, repeated on the same build with its row gone (`signoff run signoff/rf_slice.toml`, commit `26ac97b`), ends SIGNOFF PASS (29 passed): the slice is signed off at slice run 16. The top's run has not been repeated; it stays open on slew and levels. Slice run 16: setup +22.4 ps, hold +5.2 ps, 14.29 mW. Top run 21: setup +63.9 ps, hold +1.0 ps, 125.09 mW. The rest of this section and the table below still give round three's figures (commit `48db2f9`).
 
 Nothing is signed off, and release 1.0 has not been made. Closure round three ran one `make signoff` from a clean checkout of commit `48db2f9`: it reused slice run 15 and top run 20, built in the same build folder from the same commit's flows, built the hand-off views and ran both sign-off runs and the project's own checks. The slice ends SIGNOFF OPEN, with only its clock slew at TT open (3 pins). The top ends SIGNOFF FAIL on one item: the pending list still held a row for hold at FF, which the top now meets (+11.8 ps), and sign-off fails a row under which nothing fails. That row was removed afterwards; a `signoff run --only slack,design` on the same build was started, but the machine was replaced before its result was read, so the top's run without the row has not been seen. Its other misses are open in `signoff/pending`: port skew at SS (75.7 ps against 62.5 ps, the east end), slew on 8 pins, and the levels check, which follows the slice. Every project check passes, flat timing and the hand-off views' read-back among them. The figures below come from that run; later commits change documents, run records, pictures and `signoff/pending`. The RTL is frozen at commit `71b4444`. The run record *Closure, round three* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
 
