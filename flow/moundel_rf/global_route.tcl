@@ -96,6 +96,23 @@ global_route -start_incremental -allow_congestion
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# Legalising the repair's buffers in the crowded channels moves them off the
+# places that the repair chose, and the nets routed again after it were not
+# judged. Their slew is read on the new routes and repaired again, until no
+# miss is left or three rounds have passed.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "global route: $misses slew and capacitance misses after legalisation, round $round"
+  if {$misses == 0} break
+  report_check_types -max_slew -max_capacitance -violators
+  global_route -start_incremental -allow_congestion
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+}
 global_connect
 
 write_stage 5_1_global_route
