@@ -4,8 +4,8 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# after the slew-repair ECO, or after detailed routing where the flow
-# leaves the ECO out (MOUNDEL_RF_ECO in rules.mk)
+# after the threshold swaps that repair slew on the routed wires, or after
+# the ECO that routes again where the flow puts it in (MOUNDEL_RF_ECO)
 read_stage $::env(MOUNDEL_RF_FILL_FROM)
 
 set block [ord::get_db_block]
