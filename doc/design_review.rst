@@ -114,7 +114,8 @@ Closure review
 
 The first full pass (slice run 11, top run 12) was reviewed against its own
 sign-off reports, and the following faults held (C1 to C6). Closure rounds
-one and two, and the read-back of the hand-off views, added C7 to C11, and round three C12. Each
+one and two, and the read-back of the hand-off views, added C7 to C11, and round three C12. Round
+four closed C7, and C12 is met without a diagnosed fix. Each
 names the run that covers it, and *Moundel-RF runs* keeps the records.
 
 .. list-table::
@@ -208,13 +209,14 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        53 um of the leaf on M2 (2.5 um in slice run 14, same tree).
      - medium
      - A register that no leaf buffer reaches within 30 um gets a leaf
-       buffer of its own (slice run 15). Still open: the same rule for the
-       leaves behind clock gates, and clock wires kept off M2 in detailed
-       routing. Sizing at the tree on estimated wires, the double-spacing
-       rule on every clock net, and sizing with a far-load buffer in the ECO
-       missed before.
-     - the slice's sign-off clock checks, slice runs 11 to 15
-       (*Moundel-RF runs*, closure rounds two and three)
+       buffer of its own (slice run 15), and from slice run 16 on the same
+       rule acts behind each clock gate, among that gate's own leaves.
+       Slice run 16's sign-off run reads 46.6 ps at TT, no pin over. Sizing
+       at the tree on estimated wires, the double-spacing rule on every
+       clock net, and sizing with a far-load buffer in the ECO missed
+       before. Closed.
+     - the slice's sign-off clock checks, slice runs 11 to 16
+       (*Moundel-RF runs*, closure rounds two to four)
    * - C8
      - The top's Liberty view from ``write_timing_model`` gave ``clk`` a
        maximum clock tree path (95.3 ps at SS) below its minimum (370.1 ps):
@@ -261,7 +263,9 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        +13.6 ps before repair, against -1.3 ps in top run 17). Top run 20
        meets hold at FF (+11.8 ps in its sign-off run); port skew now
        misses at the east end instead (C12). The top's ECO stage stopped on
-       DRT-1231 in all three of its runs and stays out of ``make signoff``.
+       DRT-1231 in all three of its runs and stays out of ``make signoff``;
+       from top run 23 on, threshold swaps on the routed wires repair slew
+       without routing (*Closure, round four*, section 4).
      - the top's sign-off slack and clock checks, top runs 17 and 20
    * - C12
      - The top's east end, which the tree reaches through six repeaters
@@ -271,6 +275,9 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        31 ps more (18 ps on the first repeater's net, drawn 32.5 um on M2):
        port skew 75.7 ps at SS, 37 of 784 port registers over 62.5 ps.
      - high
-     - Open. The next change balances the east end at both corners and on
-       wires nearer to the routed ones (*Closure, round three*, section 2).
-     - the top's port-skew check, top run 20
+     - No change was made to the top's tree. Top run 21, the same flow on
+       slice run 16's views (whose tree moved registers behind the clock
+       gates), met port skew, and so do top runs 22 and 23: 31.3 ps at SS
+       in top run 22's sign-off run, no port register over. Why the east
+       end came back in line was not analysed; the check stays its cover.
+     - the top's port-skew check, top runs 20 to 23

@@ -110,28 +110,29 @@ table; *Moundel-RF runs* keeps the records.
      - drop, workload
      - drop, 1.25 x
      - worst place
-   * - slice (run 14)
-     - 14.3 mW
-     - 0.592% (4.14 mV) VDD, 0.588% VSS
-     - 0.74%, share 0.75%
-     - the arrays' clock buffers, (17.2, 6.5) and (17.2, 17.0) um
-   * - top (run 17)
-     - 125.3 mW, the slices' 14.3 mW each included
-     - 1.46% (10.2 mV) VDD, 1.61% (11.3 mV) VSS
-     - 2.01%, share 2.25%
-     - the pass-through's north registers under the lane, (166.9, 213.8) um
-       on VSS, and their clock buffer, (147.5, 215.2) um on VDD
+   * - slice (run 16)
+     - 14.29 mW
+     - 0.588% (4.11 mV) VDD, 0.587% VSS
+     - 0.735%, share 0.75%
+     - the arrays' clock buffers, (17.2, 6.5) um on VDD and (17.2, 17.0) um
+       on VSS
+   * - top (run 23)
+     - 125.1 mW, the slices' 14.29 mW each included
+     - 1.43% (10.0 mV) VDD, 1.60% (11.2 mV) VSS
+     - 2.004%, share 2.25%
+     - the pass-through's north clock leaf buffers under the lane,
+       (147.7, 214.7) um on VDD and (164.0, 214.9) um on VSS
    * - block
      -
      -
-     - 2.75%, limit 3%
+     - 2.738%, limit 3%
      -
 
-Both levels meet their shares, and the block its 3% (``make checks-targets``).
-Round three's sign-off runs, on the same grids, gave 0.591% (0.74% at
-1.25 x) for slice run 15 at 14.31 mW and 1.63% (2.04% at 1.25 x) for top
-run 20 at 125.2 mW, 2.779% in all; the split by rail and the worst places
-were not read from those runs.
+Both levels meet their shares, and the block its 3% (``make checks-targets``
+in ``make signoff`` at commit ``5f5b974``, where both levels' sign-off runs
+passed). Earlier rounds, on the same grids, gave 0.592% for slice run 14 and
+1.61% for top run 17 (2.75% in all), and 0.591% for slice run 15 and 1.63%
+for top run 20 (2.779% in all).
 
 The slice is fed at its M6 straps under each of the top's M7 pairs (nine
 taps). Its worst drop lies at the arrays under the first tap, where the via

@@ -67,13 +67,15 @@ written by the view's own script and not by ``write_timing_model``, which
 gave the top's ``clk`` a maximum without the slices' own trees. Each is the
 earliest or latest register of the block, where a register inside a slice
 counts as the arrival at the slice's clock pin plus the slice view's own
-clock tree path. In top run 20 on slice run 15, the top's view gives a
-latency of 392.8 ps where flat timing gives 390.7 ps (374.9 against
+clock tree path. In top run 20 on slice run 15, the top's view gave a
+latency of 392.8 ps where flat timing gave 390.7 ps (374.9 against
 385.5 ps in top run 17, before the slice's views took the clock pin's
 slew).
 
-The read-back was last run by ``make signoff`` on slice run 15 and top
-run 20 (*Closure, round three*, in the run records). The SDC files source the
+The read-back was last run by ``make signoff`` at commit ``5f5b974`` on
+slice run 16 and top run 23 (*Closure, round four*, in the run records),
+where it passed. At SS the top's view gives ``clk`` a rising latency of
+380.3 to 466.6 ps where flat timing gives 380.3 to 465.6 ps. The SDC files source the
 sign-off command's ``sdc.tcl`` for the mean clock arrival at the registers,
 which chip integration needs as well.
 
@@ -308,8 +310,8 @@ The delivered views have the following limits.
 - In the shift mode every clock gate has ``SE`` held at 1. OpenSTA then
   passes no rising edge through the gate, so the registers behind the held
   gates launch nothing in ``sta`` and their paths are left untimed, 1,851
-  endpoints in the slice and 1,280 in the top (slice run 14, top run 17;
-  not recounted since).
+  endpoints in the slice and 1,280 in the top (slice run 16, top run 23,
+  ``make signoff`` at commit ``5f5b974``).
   Sign-off times them, and the functional mode times the same endpoints.
   The read-back counts them apart and fails on any other unconstrained
   endpoint.
@@ -321,7 +323,8 @@ The delivered views have the following limits.
 - Each level has 25 dummy loads of the clock tree whose outputs have no net,
   so they have no parasitics in the SPEF.
 - Both levels' power, IR drop, timing after routing and DRC and LVS results
-  are measured but not signed off (``signoff/pending``).
+  are signed off on slice run 16 and top run 23 with the arrays' Liberty
+  views as they are, so the array estimates above carry into them.
 - The slice's abstract blocks M1 to M6 over its whole outline. Above the slices
   the top uses M7 for the load-return lane and the supply straps only.
 - The kit has no layout of ``fakeram7_64x28``, so each array is an empty cell

@@ -37,6 +37,7 @@ run  netlist   entries  stage reached       WNS ps  TNS ps  hold ps  overflow   
 13   RTL       80       final, GDS          \-      0.0     -25.1    0, 48.0% usage          0    3544 (52%)  43m    *Closure, round two*
 14   RTL       80       final, GDS          +9.0    0.0     +5.3     0, 48.0% usage          0    3544 (52%)  52m    *Closure, round two*
 15   RTL       80       final, GDS          +23.6   0.0     +5.3     0, 48.0% usage          0    3544 (52%)  104m   *Closure, round three*
+16   RTL       80       final, GDS          +22.4   0.0     +5.2     0, 47.9% usage          0    3544 (52%)  38m    *Closure, round four*
 ===  ========  =======  ==================  ======  ======  =======  ======================  ===  ==========  =====  ====================================================
 
 Run 7 differs from run 6 in the placement density only (0.60 in place of 0.55).
@@ -76,6 +77,12 @@ eleven threads, with a leaf buffer of its own for each register that no leaf
 reaches within 30 um. Its figures are those of its whole sign-off run in
 ``make signoff``, and its time is the wall clock of make from the tree
 through the hand-off views.
+Run 16 adds the far-register rule behind each clock gate. It was built by
+``make signoff`` at ``8e7e283`` and again, from the same files on a new
+machine, at ``f78a01a``, with the same figures; they are those of its whole
+sign-off run, and its time is the second build's wall clock of make from
+synthesis through the hand-off views on eleven threads, 21 minutes of it in
+detailed routing.
 
 2 moundel_rf
 ============
@@ -105,6 +112,9 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 18   RTL       302.29 x 23.22  5_1_global_route  +34.9   0.0     +13.3    0, 14.0% M7 usage        \-   \-        332.3 x 219.2  \-     *Closure, round three*
 19   RTL       302.29 x 23.22  5_1_global_route  +35.5   0.0     +14.4    0, 13.9% M7 usage        \-   \-        332.3 x 219.2  \-     *Closure, round three*
 20   RTL       302.29 x 23.22  final, GDS        +32.9   0.0     +11.8    0, 13.9% M7 usage        0    1572.0    332.3 x 219.2  65m    *Closure, round three*
+21   RTL       302.29 x 23.22  final, GDS        +63.9   0.0     +1.0     \-                       0    1583.1    332.3 x 219.2  42m    *Closure, round four*
+22   RTL       302.29 x 23.22  final, GDS        +64.5   0.0     +0.3     0, 13.9% M7 usage        0    1586.1    332.3 x 219.2  23m    *Closure, round four*
+23   RTL       302.29 x 23.22  final, GDS        +64.5   0.0     +0.3     0, 13.9% M7 usage        0    1586.1    332.3 x 219.2  2m     *Closure, round four*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -157,10 +167,22 @@ time is the wall clock of make from synthesis to GDS. The ECO stage's third
 run, on top run 17's routed database on four threads, is in *Closure, round
 three*, section 4.
 
+Run 21 is the top that ``make signoff`` built at ``8e7e283`` on slice run
+16's views; its global-route overflow was not recorded. Run 22 is the top
+that ``make signoff`` built at ``f78a01a``, with a second slew repair after
+legalisation at global routing. Run 23 is run 22 with the threshold swaps on
+the routed wires (stage ``5_3_swap``), built by ``make moundel_rf-final``
+from run 22's routed database and reused by ``make signoff`` at
+``5f5b974``. The figures of runs 21 to 23 are those of their whole sign-off
+runs, and their times the wall clock of make on ten threads, from synthesis
+to GDS (runs 21 and 22) and from the swaps to GDS (run 23).
+
 3 Not run
 =========
 
-The top's ECO stage (``5_3_eco``) has not completed a run and is left out of
-``make signoff``; all three of its runs on top run 17 stopped in detailed routing
-on DRT-1231. The bench's ten runs pass on the RTL and on both netlists and
+The top's ECO stage that rebuffers and routes again (``5_3_eco``) has not
+completed a run and is left out of ``make signoff``; all three of its runs on
+top run 17 stopped in detailed routing on DRT-1231. From top run 23 on, the
+threshold swaps (``5_3_swap``) repair the top's slew on the routed wires in
+its place. The bench's ten runs pass on the RTL and on both netlists and
 are not counted in these tables.

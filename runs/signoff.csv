@@ -7,19 +7,19 @@ moundel_rf,bench_wakeup_cycles,2
 moundel_rf,bench_workload_end_ns,4187.5
 moundel_rf,bench_workload_start_ns,437.5
 moundel_rf,bench_write_pairs_per_cycle,3
-moundel_rf,cell_area_um2,1583.11
+moundel_rf,cell_area_um2,1586.14
 moundel_rf,core_area_um2,71670.3
 moundel_rf,die_area_um2,72857
 moundel_rf,excepted_endpoints,274
 moundel_rf,exceptions,19
-moundel_rf,hold_slack_ns,0.000978
+moundel_rf,hold_slack_ns,0.000284
 moundel_rf,max_delays_ns,12
 moundel_rf,period_ns,1.25
-moundel_rf,power_mw,125.093
-moundel_rf,setup_slack_ns,0.063937
+moundel_rf,power_mw,125.096
+moundel_rf,setup_slack_ns,0.064495
 moundel_rf,synth_cells,7594
 moundel_rf,timed_endpoints,10244
-moundel_rf,wire_length_um,191186
+moundel_rf,wire_length_um,191115
 rf_slice,bench_checkpoint_pairs_per_cycle,2
 rf_slice,bench_passthrough_latency_cycles,3
 rf_slice,bench_read_latency_cycles,4

@@ -13,14 +13,18 @@ The specification is in `doc/`:
 
 ## Status
 
-Closure round four (`make signoff` at commit `8e7e283`, slice run 16 with the far-register rule behind clock gates, top run 21 on its views): every check of the slice passed except one, which failed only because `signoff/pending` still listed its clock slew, now met; the top passed all but slew (5 pins at SS, worst 475 ps at place2885/A, open) and levels, and its port-skew row was likewise stale. Both stale rows are removed in the commit after it. The slice's whole sign-off run, repeated on the same build with its row gone (`signoff run signoff/rf_slice.toml`, commit `26ac97b`), ends SIGNOFF PASS (29 passed): the slice is signed off at slice run 16. The top's run has not been repeated; it stays open on slew and levels. Slice run 16: setup +22.4 ps, hold +5.2 ps, 14.29 mW. Top run 21: setup +63.9 ps, hold +1.0 ps, 125.09 mW. The rest of this section and the table below still give round three's figures (commit `48db2f9`).
+Release 1.0 is signed off at both levels. `make signoff` ran from a clean checkout of commit `5f5b974` (slice run 16, top run 23, built in the same build folder from the same files) and ended with all eight of its steps passing:
 
-Nothing is signed off, and release 1.0 has not been made. Closure round three ran one `make signoff` from a clean checkout of commit `48db2f9`: it reused slice run 15 and top run 20, built in the same build folder from the same commit's flows, built the hand-off views and ran both sign-off runs and the project's own checks. The slice ends SIGNOFF OPEN, with only its clock slew at TT open (3 pins). The top ends SIGNOFF FAIL on one item: the pending list still held a row for hold at FF, which the top now meets (+11.8 ps), and sign-off fails a row under which nothing fails. That row was removed afterwards; a `signoff run --only slack,design` on the same build was started, but the machine was replaced before its result was read, so the top's run without the row has not been seen. Its other misses are open in `signoff/pending`: port skew at SS (75.7 ps against 62.5 ps, the east end), slew on 8 pins, and the levels check, which follows the slice. Every project check passes, flat timing and the hand-off views' read-back among them. The figures below come from that run; later commits change documents, run records, pictures and `signoff/pending`. The RTL is frozen at commit `71b4444`. The run record *Closure, round three* in `runs/` gives each class's diagnosis and fix, and `runs/index.rst` lists every run.
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS moundel_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 8 passed, 0 failed
+
+`signoff/pending` is empty. `signoff run --release` on the same build, with the figures of `runs/signoff.csv` that this run recorded, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed`. The figures below come from that `make signoff` run; the commits after `5f5b974` change documents, run records, pictures and `runs/signoff.csv` only. The RTL is frozen at commit `71b4444`. The run record *Closure, round four* in `runs/` gives the last round's diagnosis and fixes, and `runs/index.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +23.6 ps, top +32.9 ps (sign-off, extracted) | slice run 15, top run 20 |
-| hold at SS and FF | 8 ps uncertainty | slice +5.3 ps (FF); top +11.8 ps (FF) | slice run 15, top run 20 |
+| core clock at SS, setup | 1250 ps, 38 ps uncertainty, 5% OCV | slice +22.4 ps, top +64.5 ps (sign-off, extracted) | slice run 16, top run 23 |
+| hold at SS and FF | 8 ps uncertainty | slice +5.2 ps (FF); top +0.3 ps (FF, one scan hop) | slice run 16, top run 23 |
 | read throughput | 4 pairs a cycle | 4.000 | bench `+test=workload` (sign-off bench check) |
 | write throughput | 3 pairs a cycle | 3.000 | same |
 | checkpoint writes | 2 pairs a cycle | 2.000 | same |
@@ -28,26 +32,26 @@ Nothing is signed off, and release 1.0 has not been made. Closure round three ra
 | pass-through latency | at most 4 cycles | 3 | same |
 | wakeup | lookup to pair-ready | 2 cycles | same |
 | peak workload | every port, checkpoint write and pass-through bit toggling each cycle | every port busy every cycle, every data bit toggling; no clock gate open without a write | `make checks-gates` |
-| checkpoint BIST on the final netlist | passes, and reports an array fault | passes at both levels, with a fault planted in one array reported (sign-off gatesim) | slice run 15, top run 20 |
+| checkpoint BIST on the final netlist | passes, and reports an array fault | passes at both levels, with a fault planted in one array reported (sign-off gatesim) | slice run 16, top run 23 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| SLVT share | at most 35% | slice 0%, top 13.8% | `make checks-targets` |
-| outline | about 1.5:1, long edge north; at most 7,020 um2 (slice) and 72,860 um2 (top) | slice 7,019.2 um2; top 332.316 x 219.240 um (72,857 um2), 1.516:1 | slice run 15, top run 20 |
-| slice utilization | 46% at the start | 46.0% at the floorplan | slice run 15 |
-| power at the workload | | slice 14.3 mW, top 125.2 mW with the eight slices | slice run 15, top run 20 |
-| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 0.74% (0.591% at the workload), top 2.04% (1.63% at the workload), 2.78% in all | slice run 15, top run 20 |
-| slew | 320 ps | slice met; top 8 pins over at SS (worst 368 ps at place2719/Y), on repair buffers of long nets in the middle channel and the west column | slice run 15, top run 20 |
-| clock slew at TT | 60 ps | slice 72.4 ps (3 of 1,780 pins over, on a gated leaf of the checkpoint), top met (49.0 ps) | slice run 15, top run 20 |
-| port skew | 62.5 ps | slice met (29.2 ps); top 75.7 ps at SS (37 of 784 port registers over, at the east end) | slice run 15, top run 20 |
-| slice clock insertion | about 350 ps (re-derived in the specification) | 349 ps on average (318 to 382 ps); the slices' registers 2 ps before the top's (limit 62.5 ps) | `make checks-targets` |
-| router markers, DRC, LVS | clean | clean at both levels. The DRC deck runs on the windows that sign-off draws, and rules that stock blocks also break are not judged | slice run 15, top run 20 |
-| flat timing across the levels | setup and hold met in both modes | met: func setup +22.7 ps (SS), hold +5.5 ps (FF, func) and +11.8 ps (FF, shift) | `make checks-flat-timing` on slice run 15, top run 20 |
+| SLVT share | at most 35% | slice 0%, top 13.7% | `make checks-targets` |
+| outline | about 1.5:1, long edge north; at most 7,020 um2 (slice) and 72,860 um2 (top) | slice 7,019.2 um2; top 332.316 x 219.240 um (72,857 um2), 1.516:1 | slice run 16, top run 23 |
+| slice utilization | 46% at the start | 46.0% at the floorplan | slice run 16 |
+| power at the workload | | slice 14.29 mW, top 125.1 mW with the eight slices | slice run 16, top run 23 |
+| static IR drop at 1.25 x peak | slice 0.75%, top 2.25%, 3% in all | slice 0.735% (0.588% at the workload), top 2.004% (1.603% at the workload), 2.738% in all | slice run 16, top run 23 |
+| slew | 320 ps | slice met (worst 271.4 ps); top met (worst 318.9 ps at place2792/A, after threshold swaps on the routed wires) | slice run 16, top run 23 |
+| clock slew at TT | 60 ps | slice 46.6 ps, top 41.2 ps | slice run 16, top run 23 |
+| port skew | 62.5 ps | slice 29.7 ps, top 31.3 ps (SS) | slice run 16, top run 23 |
+| slice clock insertion | about 350 ps (re-derived in the specification) | 351 ps on average (316 to 380 ps); the slices' registers 4 ps after the top's (limit 62.5 ps) | `make checks-targets` |
+| router markers, DRC, LVS | clean | clean at both levels. The DRC deck runs on the windows that sign-off draws, and rules that stock blocks also break are not judged | slice run 16, top run 23 |
+| flat timing across the levels | setup and hold met in both modes | met: func setup +11.1 ps (SS), hold +0.3 ps (FF, func) and +12.3 ps (FF, shift) | `make checks-flat-timing` on slice run 16, top run 23 |
 | scan chains | flush on the final netlists | 4 slice chains and 36 top chains flush | `make checks-scan` |
 | control outputs after reset | never unknown | none unknown on the final netlist | `make checks-xprop` |
-| hand-off views | built and read back | both levels built by `make handoff` and read back; the top view's clock latency within 2.1 ps of the flat arrivals at SS | `make checks-handoff` |
+| hand-off views | built and read back | both levels built by `make handoff` and read back; the top view's rising clock latency at SS 380.3 to 466.6 ps against 380.3 to 465.6 ps flat | `make checks-handoff` |
 
-Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage, the hand-off views with their read-back, and `make signoff`, which ran as one command from a clean checkout in this round. The slice closes timing in both modes at every corner, slew, IR drop, power, port skew, routing, DRC and LVS. The top closes setup and hold in both modes at every corner (the tree's repair buffer that made the west column's leaves 100 ps late now stands at its loads), IR drop, routing, DRC and LVS, power, crossings and clock slew. Flat timing across the levels passes, since the slice's views take the clock pin's real slew. All of the project's own checks pass.
+Closed: the specification and review record, the reference model and the self-checking bench (ten runs, all passing on the RTL and on both levels' netlists, mutants above the bars, full line and branch coverage), the RTL of both levels (frozen), constraints by mode, the flows of both levels from RTL to GDS with the slice's ECO stage and the top's threshold swaps, the hand-off views with their read-back, and `make signoff`, which ran as one command from a clean checkout. Every sign-off check of both levels and every project check passes.
 
-Open: the slice's clock slew at TT, which four attempts missed (the last gave each stranded register a leaf buffer of its own, and three pins of a gated checkpoint leaf whose wire the router drew on M2 came out at 72.4 ps); the top's port skew at SS, at the east end, which the tree balances at SS on estimated wires and which its routed repeaters along the middle channel make 31 ps later; the top's slew on 8 pins, repair buffers of long nets in the middle channel and the west column, since the top's ECO stage stopped on DRT-1231 in all three of its runs and is not in `make signoff`; the top's levels check, which waits on the slice; and a sign-off run of the top with its hold row gone. Each stands in `signoff/pending` or in the run record.
+Open, and written down as weaknesses rather than misses: the top's hold at FF passes with 0.3 ps past the 8 ps uncertainty, on one scan hop, and its slowest pin reads 318.9 ps against 320 ps, set by a 138 um wire; the top's ECO stage that rebuffers and routes again (`5_3_eco`) stopped on DRT-1231 in each of its runs and stays out of `make signoff`, where the threshold swaps (`5_3_swap`) repair slew without routing; `repair_design` at the top's global routing reported slew violations on the west column's broadcast nets and changed nothing, which was not analysed further.
 
 ## Tools
 
@@ -57,7 +61,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. From an empty build folder it takes about five hours; in this round the slice took 104 minutes on eleven threads from its tree to its views, the top 65 minutes on ten from synthesis to GDS, and the top's sign-off run 31 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
+It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. On a new machine with an empty build folder, slice run 16 took 38 minutes on eleven threads from synthesis to its views and top run 22 23 minutes on ten from synthesis to GDS; the sign-off runs then took 10 minutes (slice) and 17 minutes (top), and the project's checks 17 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
 
 ## Test command
 
