@@ -443,7 +443,8 @@ back west along its lower half, so both of its ends lie at the west edge beside
 the scan pins. ``SDFH*`` has only an inverted output, so every flop inverts the
 bit it passes on. The chains are kept to an even length where the flop count
 allows, so that a chain returns its input uninverted. The top's chains are
-stitched after its placement, and their lengths are not yet known.
+stitched after its placement; on top run 23's final netlist the scan check
+flushes 36 chains in all, the slices' included (``make checks-scan``).
 
 ``scan_en`` opens every clock gate through its test enable and is held low in
 the functional mode. Shift runs at 10 ns on both clocks. No chain ends on a

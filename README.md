@@ -13,7 +13,7 @@ The specification is in `doc/`:
 
 ## Status
 
-Release 1.0 is signed off at both levels. `make signoff` ran from a clean checkout of commit `5f5b974` (slice run 16, top run 23, built in the same build folder from the same files) and ended with all eight of its steps passing:
+Release 1.0 is signed off at both levels, and was made by commit `d701c0f`, whose message names it. `make signoff` ran from a clean checkout of commit `5f5b974` (slice run 16, top run 23, built in the same build folder from the same files) and ended with all eight of its steps passing:
 
     SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS moundel_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
