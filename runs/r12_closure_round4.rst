@@ -246,3 +246,7 @@ and the project's scan and four-state checks on the same netlists::
 - ``repair_design`` at global routing reported slew violations on the
   west column's broadcast nets and changed nothing (section 3); that was not
   analysed further.
+- The swap stage and the top's ECO stage share the same eleven lines that
+  extract the routed wires and read them back (``duplicates``); they were
+  left as they are, since a change to the flow after the release would move
+  the released design.
