@@ -240,9 +240,9 @@ and the project's scan and four-state checks on the same netlists::
   further.
 - The top's ECO stage that rebuffers, repairs hold and routes again
   (``5_3_eco``) has still not finished a run (DRT-1231) and stays out of
-  ``make signoff``; the issue's request that a slew-repair ECO complete a
-  run at both levels is met at the top by the threshold swaps, which do not
-  route.
+  ``make signoff``. At the top, slew on the routed wires is repaired by
+  the threshold swaps, which do not route, so no ECO that routes again has
+  completed a run there.
 - ``repair_design`` at global routing reported slew violations on the
   west column's broadcast nets and changed nothing (section 3); that was not
   analysed further.
