@@ -30,8 +30,16 @@ module rf_storage
     );
   end
 
-  // group gates
-  logic [GROUPS-1:0] group_clock;
+  // group gates, and each group's copy of the write data
+  //
+  // The early group decode (w1_group) that enables a group's clock gate also
+  // holds the group's copy of the write data at zero while no port writes the
+  // group, so that only the written groups' loads switch at the workload. An
+  // entry half captures only on a hit, and a hit in group g implies
+  // w1_group[g] (both come from the same W1 registers), so the gating never
+  // changes a stored value.
+  logic [GROUPS-1:0]                       group_clock;
+  logic [GROUPS-1:0][RESULT_PORTS*16-1:0]  group_data;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
     rf_clock_gate u_group_gate (
@@ -40,6 +48,8 @@ module rf_storage
       .test_enable (scan_en),
       .gated_clk   (group_clock[g])
     );
+
+    assign group_data[g] = w1_data & {(RESULT_PORTS*16){w1_group[g]}};
   end
 
   // entry halves
@@ -63,9 +73,9 @@ module rf_storage
       );
 
       // port 2 over 1 over 0
-      assign next_data = hit[2] ? w1_data[2*16 + h*8 +: 8]
-                       : hit[1] ? w1_data[1*16 + h*8 +: 8]
-                       :          w1_data[h*8 +: 8];
+      assign next_data = hit[2] ? group_data[e / GROUP_SIZE][2*16 + h*8 +: 8]
+                       : hit[1] ? group_data[e / GROUP_SIZE][1*16 + h*8 +: 8]
+                       :          group_data[e / GROUP_SIZE][h*8 +: 8];
 
       always_ff @(posedge half_clock) begin
         stored <= next_data;
