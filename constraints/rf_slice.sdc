@@ -35,10 +35,21 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 # port drivers and loads
 # ----------------------------------------------------------------------------
 
-# A timing view of the slice is written without the driver, which would
-# otherwise be counted into every arc of the view.
+# Input transition budget. The top delivers at most 250 ps at each data and
+# control input and 100 ps at the clock pin, and the timing views carry the
+# same figures as max_transition. The flow sets ::input_transition_budget and
+# times and repairs the slice at those transitions. Sign-off wants a driving
+# cell on every input, and OpenSTA then ignores set_input_transition, so it
+# times behind BUFx2. A timing view is written with neither, since the driver
+# would be counted into every arc and the arcs are tables over the input
+# transition.
 if {![info exists ::timing_view] || !$::timing_view} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    if {[info exists ::input_transition_budget] && $::input_transition_budget} {
+        set_input_transition 250 [all_inputs]
+        set_input_transition 100 [get_ports clk]
+    } else {
+        set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    }
 }
 set_load 5 [all_outputs]
 

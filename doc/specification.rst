@@ -125,7 +125,12 @@ eight entries sit behind a group clock gate, enabled from the group bits of
 the index that the slice decodes one cycle early, at the register ``W1``, after
 the early group decode of *Power-Aware Register Assignment for Multi-Banked
 Register Files*, section 4.2. The supply scaling of that document does not
-apply, since the block has one supply.
+apply, since the block has one supply. The same group bits also hold each
+group's copy of the write data at zero while no port writes the group, so
+that at the workload only the written groups' loads switch, and the data's
+trunk along the slice drives ten group gates instead of 80 entries. A hit in
+a group implies its group bit, because both come from ``W1``, so the stored
+values are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -819,6 +824,15 @@ late at the top's east pins. In the shift mode every port of either level has
 chains at the functional period, so that hold repair covers the shift paths,
 while sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in the
 shift mode.
+
+Each input of the slice also has a transition budget. The top delivers at
+most 250 ps at every data and control input pin and at most 100 ps at the
+clock pin, at every corner. The slice is timed and repaired at those
+transitions, its timing views carry them as ``max_transition`` on the input
+pins, and the top is repaired and signed off against them. The data and
+control figure lies 22% under the 320 ps slew limit, so that the top's
+broadcast nets from the west column keep a margin, and the clock figure
+covers the 73 to 84 ps that the top's tree delivered at SS.
 
 The top's own port budgets are listed in *Moundel-RF integration notes*,
 section 6.

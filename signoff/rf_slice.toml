@@ -99,3 +99,13 @@ output_pct = [0, 40]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# goals of release 1.1
+# ----------------------------------------------------------------------------
+
+# Power at the workload, at sign-off's power corner (TT): 13% under release
+# 1.0's 14.29 mW, so that the top with its eight slices stays under 110 mW.
+[[goal]]
+figure = "power_mw"
+max    = 12.4

@@ -30,6 +30,7 @@ proc read_corner_libraries {corners} {
 # hold repair (see the test enable in the SDC).
 proc read_constraints {} {
     set ::scan_en_free 1
+    set ::input_transition_budget 1
     read_sdc $::sdc_file
 }
 

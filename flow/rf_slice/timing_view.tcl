@@ -45,3 +45,32 @@ array set clock_pin_slew {slow 84 typical 75 fast 66}
 set_input_transition $clock_pin_slew($corner) [get_ports $clock_port]
 
 write_timing_model -library_name rf_slice_$corner -cell_name rf_slice $view
+
+# Input transition budget, as the slice's SDC times it. write_timing_model
+# writes no max_transition, so it is added to each input pin of the view.
+set input_budget_ps 250
+set clock_budget_ps 100
+set f [open $view]
+set text [read $f]
+close $f
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "timing view $view: time unit is not 1ps, max_transition not added"
+}
+set out {}
+set added 0
+set pin_name ""
+foreach line [split $text \n] {
+    append out $line \n
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} { set pin_name $name }
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+        set budget [expr {$pin_name eq $clock_port ? $clock_budget_ps : $input_budget_ps}]
+        append out "${indent}max_transition : $budget;\n"
+        incr added
+    }
+}
+if {$added == 0} { error "timing view $view: no input pin found for max_transition" }
+set f [open $view w]
+puts -nonewline $f [string trimright $out \n]
+puts $f ""
+close $f
+puts "timing view: max_transition on $added input pins"
