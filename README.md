@@ -53,6 +53,8 @@ Closed: the specification and review record, the reference model and the self-ch
 
 Open, and written down as weaknesses rather than misses: the top's hold at FF passes with 0.3 ps past the 8 ps uncertainty, on one scan hop, and its slowest pin reads 318.9 ps against 320 ps, set by a 138 um wire; the top's ECO stage that rebuffers and routes again (`5_3_eco`) stopped on DRT-1231 in each of its runs and stays out of `make signoff`, where the threshold swaps (`5_3_swap`) repair slew without routing; `repair_design` at the top's global routing reported slew violations on the west column's broadcast nets and changed nothing, which was not analysed further.
 
+Miss found after release 1.0: the slice's timing views carry no `max_transition` on any pin, so the transition that the top delivers at the slices' input pins was judged by neither level, and the slice was signed off behind a BUFx2 driving cell. Read in `sta` on top run 23's sign-off netlist and SS parasitics, 58 of the 1,536 slice input pins lie over the 320 ps limit (the worst 359.2 ps at `g_slice[0].u_slice/rd_index[22]`, others on `bist_pattern`, `bist_addr`, `ck_thread`, `cp_index` and `cp_valid`), and 766 over 200 ps. Release 1.0 stands with this miss. Release 1.1 budgets the slices' input transition (250 ps on data and control inputs, 100 ps at the clock pin) in the slice's constraints and views.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD, Yosys with read_slang, Verilator and KLayout. `scripts/install.sh` installs the Debian packages that are missing and fails on a missing EDA tool.
