@@ -38,15 +38,19 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 # Input transition budget. The top delivers at most 250 ps at each data and
 # control input and 100 ps at the clock pin, and the timing views carry the
 # same figures as max_transition. The flow sets ::input_transition_budget and
-# times and repairs the slice at those transitions. Sign-off wants a driving
+# times and repairs the data and control inputs at 250 ps, with a 10 ps edge
+# for hold, since a sharp edge is the early case. Sign-off wants a driving
 # cell on every input, and OpenSTA then ignores set_input_transition, so it
-# times behind BUFx2. A timing view is written with neither, since the driver
-# would be counted into every arc and the arcs are tables over the input
-# transition.
+# times behind BUFx2. The clock pin stays behind BUFx2 in the flow too: the
+# port's net reaches the roots of both trees, and with an ideal edge the flow
+# read their skew 7 ps smaller than sign-off (slice run 18). A timing view is
+# written with neither, since the driver would be counted into every arc and
+# the arcs are tables over the input transition.
 if {![info exists ::timing_view] || !$::timing_view} {
     if {[info exists ::input_transition_budget] && $::input_transition_budget} {
-        set_input_transition 250 [all_inputs]
-        set_input_transition 100 [get_ports clk]
+        set_input_transition -max 250 [all_inputs]
+        set_input_transition -min 10 [all_inputs]
+        set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
     } else {
         set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
     }

@@ -461,10 +461,12 @@ synchronizer's first stage.
 6.1 Slice outline
 -----------------
 
-The slice's outline follows from its synthesized area at 46% utilization. The
-floorplan counts every flop at the size of its scan twin and removes the
+The slice's outline was set at RTL freeze from its synthesized area at 46%
+utilization, and it stays fixed since, so that the top's floorplan holds.
+The floorplan counts every flop at the size of its scan twin and removes the
 buffers that synthesis added for an ideal load. The derivation is given in the
-following table.
+following table. The write data's group gating of release 1.1 adds 72.8 um2,
+so the same core starts at 47.06%.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +489,8 @@ following table.
      - 302.292 x 23.22 um
      - one row of margin above and below the core
    * - utilization
-     - 45.99% at the floorplan, 49% after placement repair
+     - 45.99% at the floorplan, 49% after placement repair (release 1.0);
+       47.06% at the floorplan (release 1.1, 3,226.2 um2)
      -
 
 The margin rows keep pdngen from dropping the vias of a rail that lies on the

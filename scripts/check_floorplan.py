@@ -18,7 +18,7 @@ import odb
 # targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION_PCT = 46.0
+UTILIZATION_PCT = 47.06
 UTILIZATION_TOLERANCE_PCT = 0.5
 ROWS = 84
 ROW_HEIGHT_UM = 0.27

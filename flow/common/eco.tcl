@@ -141,17 +141,21 @@ proc eco_marker_window_nets {report margin} {
     return [dict keys $nets]
 }
 
-# eco_repair SLEW_MARGIN CAP_MARGIN ?HOLD_MARGIN? ?NETS?: repair_design on
-# the loaded parasitics, hold repair at the fast corner where HOLD_MARGIN
-# (ps) is given, the new and resized cells legalised around the others,
-# locked, and the changed nets and NETS routed again globally; the caller
-# sets the routing layers first and runs the detailed router after.
-proc eco_repair {slew_margin cap_margin {hold_margin ""} {nets {}}} {
+# eco_repair SLEW_MARGIN CAP_MARGIN ?HOLD_MARGIN? ?NETS? ?SETUP_MARGIN?:
+# repair_design on the loaded parasitics, setup repair where SETUP_MARGIN
+# (ps) is given, hold repair at the fast corner where HOLD_MARGIN (ps) is
+# given, the new and resized cells legalised around the others, locked, and
+# the changed nets and NETS routed again globally; the caller sets the
+# routing layers first and runs the detailed router after.
+proc eco_repair {slew_margin cap_margin {hold_margin ""} {nets {}} {setup_margin ""}} {
     set block [ord::get_db_block]
     set frozen [eco_freeze $block]
     # allowed as at global routing, or the router stops on GRT-0232
     global_route -start_incremental -allow_congestion
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {$setup_margin ne ""} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    }
     if {$hold_margin ne ""} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
     }

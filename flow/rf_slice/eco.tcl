@@ -39,7 +39,11 @@ set eco_drt_end_iteration 10
 set eco_marker_margin 1.0
 # Hold is repaired at the fast corner where the extracted slack is under
 # this, in ps, which leaves the margin that sign-off's own extraction moves.
-set eco_hold_margin 5
+set eco_hold_margin 8
+# Setup is repaired where the extracted slack at SS is under this, in ps:
+# slice run 18 lost 60 ps on one checkpoint path between global routing
+# and the routed wires, which no earlier stage saw.
+set eco_setup_margin 25
 
 # ----------------------------------------------------------------------------
 # rounds of extraction, repair and routing
@@ -50,6 +54,10 @@ foreach {layer adjustment} $grt_adjustments {
 }
 set ::clock_tree_built 1
 read_constraints
+
+# Sign-off's functional mode holds scan_en low, so the ECO does not spend
+# setup repair on the paths into the clock gates' test enables.
+set_case_analysis 0 [get_ports scan_en]
 
 # Extraction runs in a session of its own, since it drops the router's
 # patches from the database in memory.
@@ -68,18 +76,20 @@ for {set round 1} {$round <= 2} {incr round} {
 
     set before [eco_electrical_misses]
     set hold_worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
     set markers [eco_marker_nets $markers_report]
     set marker_named [llength $markers]
     set markers [lsort -unique [concat $markers \
         [eco_marker_window_nets $markers_report $eco_marker_margin]]]
     report_corner_slack $build/reports/5_3_before_eco_$round.rpt
-    puts [format "eco round %d: %d slew and capacitance misses, worst hold %.1f ps at the fast corner, %d nets named at router markers, %d with their neighbours" \
-        $round $before $hold_worst $marker_named [llength $markers]]
-    if {$before == 0 && $hold_worst >= $eco_hold_margin && ![llength $markers]} {
+    puts [format "eco round %d: %d slew and capacitance misses, worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner, %d nets named at router markers, %d with their neighbours" \
+        $round $before $setup_worst $hold_worst $marker_named [llength $markers]]
+    if {$before == 0 && $setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin
+        && ![llength $markers]} {
         break
     }
 
-    eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers
+    eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers $eco_setup_margin
     set markers_report $build/reports/5_3_eco_${round}_drc.rpt
     detailed_route \
         -output_drc $markers_report \

@@ -49,9 +49,10 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set height [expr {$rows * $row_height}]
-set width [expr {ceil($area / $utilization / $height / $site_width) * $site_width}]
+set width [expr {round($core_width / $site_width) * $site_width}]
 set margin [expr {$die_margin_rows * $row_height}]
-puts [format "floorplan: cell and array area %.1f um2, core %.3f x %.3f um" $area $width $height]
+puts [format "floorplan: cell and array area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+          $area $width $height [expr {100.0 * $area / $width / $height}]]
 
 # The die keeps a row of margin above and below the core. pdngen drops
 # every via of a rail that lies on the die's lower edge.

@@ -16,7 +16,7 @@ set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # floorplan
 # ----------------------------------------------------------------------------
 
-set utilization      0.46
+set core_width       302.292
 set rows             84
 set die_margin_rows  1
 

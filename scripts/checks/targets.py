@@ -22,7 +22,7 @@ from inputs import verdict
 # targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION_PCT = 46.0
+UTILIZATION_PCT = 47.06
 UTILIZATION_TOLERANCE_PCT = 0.5
 CHANNEL_UM = 12.0
 ASPECT = 1.5
@@ -91,7 +91,7 @@ def utilization(block, path):
     percent = 100.0 * area / (core.dx() * core.dy())
     verdict("rf_slice: utilization at floorplan",
             abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-            f"{percent:.2f}% of the core, target {UTILIZATION_PCT:.0f}% ({path})")
+            f"{percent:.2f}% of the core, target {UTILIZATION_PCT:.2f}% ({path})")
 
 
 def slvt_share(level, block, path):
