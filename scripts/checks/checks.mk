@@ -13,8 +13,9 @@ CHECKS_PIN      = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 CHECKS_OPENROAD = $(CHECKS_PIN) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit -python
 CHECKS_PYTHON   = python3
 
-.PHONY: checks checks-targets checks-scan checks-xprop checks-flat-timing checks-gates \
-	checks-cases checks-case-targets checks-case-scan checks-case-xprop checks-case-flat-timing
+.PHONY: checks checks-targets checks-scan checks-xprop checks-flat-timing checks-slice-inputs checks-gates \
+	checks-cases checks-case-targets checks-case-scan checks-case-xprop checks-case-flat-timing \
+	checks-case-slice-inputs
 
 # checks_run NAME, COMMAND: the whole output goes to the log, and the
 # verdict lines to the terminal
@@ -39,10 +40,15 @@ checks-xprop:
 checks-flat-timing:
 	@$(call checks_run,flat_timing,$(CHECKS_PYTHON) $(CHECKS_DIR)/flat_timing.py)
 
+# Sign-off times the slice behind BUFx2, so this check alone times it at the
+# input transition budget.
+checks-slice-inputs:
+	@$(call checks_run,slice_inputs,$(CHECKS_PYTHON) $(CHECKS_DIR)/slice_inputs.py)
+
 # Every check runs, whatever an earlier one gave.
 checks:
 	@status=0; \
-	for check in targets scan xprop flat-timing gates handoff; do \
+	for check in targets scan xprop flat-timing slice-inputs gates handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-$$check || status=1; \
 	done; \
 	exit $$status
@@ -140,9 +146,13 @@ checks-case-flat-timing:
 	  --spef-partition $(CHECKS_CASES)/checks_flat_timing_part.spef \
 	  --sdc func=$(CHECKS_CASES)/checks_flat_timing.sdc)
 
+checks-case-slice-inputs:
+	@$(call checks_case,slice_inputs,$(CHECKS_CASES)/checks_slice_inputs.sdc,\
+	  $(CHECKS_PYTHON) $(CHECKS_DIR)/slice_inputs.py --label case --sdc $(CHECKS_CASES)/checks_slice_inputs.sdc)
+
 checks-cases:
 	@status=0; \
-	for check in targets scan xprop flat-timing handoff; do \
+	for check in targets scan xprop flat-timing slice-inputs handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-case-$$check || status=1; \
 	done; \
 	exit $$status
