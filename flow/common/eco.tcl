@@ -142,31 +142,19 @@ proc eco_marker_window_nets {report margin} {
 }
 
 # eco_repair SLEW_MARGIN CAP_MARGIN ?HOLD_MARGIN? ?NETS? ?SETUP_MARGIN?
-# ?MOVES?: the cells of MOVES ({name x y} in um) moved, repair_design on the
-# loaded parasitics, setup repair where SETUP_MARGIN (ps) is given, hold
-# repair at the fast corner where HOLD_MARGIN (ps) is given, the new, moved
-# and resized cells legalised around the others, locked, and the changed
-# nets and NETS routed again globally; the caller sets the routing layers
-# first and runs the detailed router after.
-proc eco_repair {slew_margin cap_margin {hold_margin ""} {nets {}} {setup_margin ""} {moves {}}} {
+# ?RESIZES?: the cells of RESIZES ({name master}) given their new masters,
+# repair_design on the loaded parasitics, setup repair where SETUP_MARGIN
+# (ps) is given, hold repair at the fast corner where HOLD_MARGIN (ps) is
+# given, the new and resized cells legalised around the others, locked, and
+# the changed nets and NETS routed again globally; the caller sets the
+# routing layers first and runs the detailed router after.
+proc eco_repair {slew_margin cap_margin {hold_margin ""} {nets {}} {setup_margin ""} {resizes {}}} {
     set block [ord::get_db_block]
     set frozen [eco_freeze $block]
     # allowed as at global routing, or the router stops on GRT-0232
     global_route -start_incremental -allow_congestion
-    set dbu [$block getDbUnitsPerMicron]
-    foreach {name x y} $moves {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco: no cell $name to move"
-        }
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend nets [$net getName]
-            }
-        }
+    foreach {name master} $resizes {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
     }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if {$setup_margin ne ""} {

@@ -45,11 +45,12 @@ set eco_hold_margin 8
 # and the routed wires, which no earlier stage saw.
 set eco_setup_margin 25
 # Each array's clock buffer stands beside the array's clock pin, on a row
-# whose rail the pin's via stack leaves without vias nearby, and its clock
-# current made the slice's worst static drop there (slice run 19: 4.47 mV
-# at clock_array1, 0.638% against 0.6%). It moves this far toward the
-# core's middle, onto rows that the straps reach.
-set eco_array_clock_shift 1.08
+# whose rail reaches the straps only far from the pin, and its current set
+# the slice's worst static drop there (slice run 19: 4.47 mV at
+# clock_array1, 0.638% against 0.6%, the neighbouring rows 1.3 mV). Moved
+# four rows, it was legalised back onto its own site in the crowded column.
+# A BUFx6f drives the array's 25 fF pin beside it with less current.
+set eco_array_clock_buffer BUFx6f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # rounds of extraction, repair and routing
@@ -67,20 +68,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Extraction runs in a session of its own, since it drops the router's
 # patches from the database in memory.
-set moves {}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-foreach inst [$block getInsts] {
-    if {![string match clock_array* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
-    set y [expr {$y < $middle ? $y + $eco_array_clock_shift : $y - $eco_array_clock_shift}]
-    lappend moves [$inst getName] $x $y
+set resizes {}
+foreach inst [get_cells clock_array*] {
+    lappend resizes [get_full_name $inst] $eco_array_clock_buffer
 }
-puts "eco: [expr {[llength $moves] / 3}] array clock buffers to move"
+puts "eco: [expr {[llength $resizes] / 2}] array clock buffers to resize"
 
 set source  5_2_detail_route
 set markers_report $build/reports/5_2_route_drc.rpt
@@ -106,12 +98,12 @@ for {set round 1} {$round <= 2} {incr round} {
     puts [format "eco round %d: %d slew and capacitance misses, worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner, %d nets named at router markers, %d with their neighbours" \
         $round $before $setup_worst $hold_worst $marker_named [llength $markers]]
     if {$before == 0 && $setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin
-        && ![llength $markers] && ![llength $moves]} {
+        && ![llength $markers] && ![llength $resizes]} {
         break
     }
 
-    eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers $eco_setup_margin $moves
-    set moves {}
+    eco_repair $eco_slew_margin $eco_cap_margin $eco_hold_margin $markers $eco_setup_margin $resizes
+    set resizes {}
     set markers_report $build/reports/5_3_eco_${round}_drc.rpt
     detailed_route \
         -output_drc $markers_report \
