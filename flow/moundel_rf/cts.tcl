@@ -162,15 +162,19 @@ foreach iterm $east_pins {
   $iterm connect $east_net
 }
 
-# A buffer at the clock pin drives two more in the west column, each at the
-# middle of four slice clock pins, so that every pin lies the same wire length
-# from the pin's buffer.
+# A buffer at the clock pin drives four more in the west column, each at the
+# middle of two neighbouring slice clock pins, so that every pin lies about
+# the same wire length from the pin's buffer. Slice run 17's clock pin takes
+# 22.7 fF, twice run 16's, and with one buffer for four pins they read 131
+# to 160 ps at SS on the global routes, against the 100 ps of the slice's
+# views.
 set slice_root [clock_buffer clock_slices BUFx16f_ASAP7_75t_L $clock_net $pin_x $pin_y]
 set slice_pins [lsort -real -index 1 [lmap iterm $slice_pins {list $iterm {*}[lindex [pin_centre $iterm] 1]}]]
-foreach half {south north} group [list [lrange $slice_pins 0 3] [lrange $slice_pins 4 7]] {
+foreach pair {0 1 2 3} {
+  set group [lrange $slice_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
   set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
   set x [expr {[lindex [pin_centre [lindex $group 0 0]] 0] - 4.0}]
-  set net [clock_buffer clock_slices_$half BUFx16f_ASAP7_75t_L $slice_root $x $y]
+  set net [clock_buffer clock_slices_$pair BUFx16f_ASAP7_75t_L $slice_root $x $y]
   foreach entry $group {
     [lindex $entry 0] connect $net
   }

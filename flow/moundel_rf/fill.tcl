@@ -4,9 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# after the threshold swaps that repair slew on the routed wires, or after
-# the ECO that routes again where the flow puts it in (MOUNDEL_RF_ECO)
-read_stage $::env(MOUNDEL_RF_FILL_FROM)
+read_stage 5_3_swap
 
 set block [ord::get_db_block]
 

@@ -176,6 +176,69 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "global_place: $crossing bus nets across the slices kept, each driven by a buffer beside its register"
 
 # ----------------------------------------------------------------------------
+# broadcasts into the slices
+# ----------------------------------------------------------------------------
+
+# Indices, selects and controls that reach every slice run about 180 um
+# along the west or east edge of the slice stack. Left to repair, they were
+# buffered from one end by BUFx2 cells, and in top run 23 their slice pins
+# read up to 359 ps at SS against the slice views' 250 ps. One driver at the
+# middle of the stack still left 93 um of M3 each way, and the far pins read
+# up to 313 ps on the routed wires. So each such net drives two buffers
+# beside the stack, one at the middle of the slice pins south of the middle
+# channel and one north of it, and each of them drives its four slices. The
+# net's other loads stay with the original driver. repair.tcl and
+# global_route.tcl size the new drivers.
+set broadcast_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set broadcast_width  [ord::dbu_to_microns [$broadcast_master getWidth]]
+set broadcast_nets 0
+set broadcasts {}
+foreach net [$block getNets] {
+  set slice_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "rf_slice" && [$iterm isInputSignal]
+        && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend slice_pins $iterm
+    }
+  }
+  if {[llength $slice_pins] < 8} continue
+
+  set x_sum 0.0
+  set halves {south {} north {}}
+  foreach iterm $slice_pins {
+    lassign [$iterm getAvgXY] found x y
+    set x_sum [expr {$x_sum + [ord::dbu_to_microns $x]}]
+    set y [ord::dbu_to_microns $y]
+    dict lappend halves [expr {$y < $channel_low ? "south" : "north"}] [list $iterm $y]
+  }
+  if {$x_sum / [llength $slice_pins] < ($slice_west + $slice_east) / 2} {
+    set x [expr {$slice_west - $halo_x - $broadcast_width - 0.2}]
+  } else {
+    set x [expr {$slice_east + $halo_x + 0.2}]
+  }
+
+  dict for {half group} $halves {
+    if {![llength $group]} continue
+    set group  [lsort -real -index 1 $group]
+    set y      [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
+    set name   "broadcast${broadcast_nets}_$half"
+    set driver [odb::dbInst_create $block $broadcast_master $name]
+    set output [odb::dbNet_create $block $name]
+    foreach entry $group {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $output
+    }
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $output
+    $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $driver setPlacementStatus FIRM
+    lappend broadcasts $driver
+  }
+  incr broadcast_nets
+}
+puts "global_place: $broadcast_nets broadcasts into the slices, with [llength $broadcasts] drivers at the middle of their slice pins"
+
+# ----------------------------------------------------------------------------
 # placement
 # ----------------------------------------------------------------------------
 
@@ -185,6 +248,12 @@ global_placement -skip_io -density 0.6
 place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance_in_tracks -min_distance 1
 
 global_placement -timing_driven -routability_driven -density 0.6
+
+# The broadcast drivers stood fixed through global placement, which would
+# otherwise pull each toward its source, and are legalized with the rest.
+foreach driver $broadcasts {
+  $driver setPlacementStatus PLACED
+}
 
 # The fences only guide global placement. Removed now, they let repair
 # buffers sit among the fenced registers instead of being legalized out.

@@ -97,18 +97,65 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 
+# ----------------------------------------------------------------------------
+# broadcast drivers on the global routes
+# ----------------------------------------------------------------------------
+
+# Each broadcast driver (global_place.tcl) takes the smallest buffer that
+# holds its slice pins to this slew at the slow corner on the global routes.
+# The routed wires read up to 17% more than the global routes in the trial
+# with one driver a net (268 ps against 313 ps), so this leaves the slice
+# views' 250 ps after routing. It stays under repair_design's 200 ps, which
+# would otherwise add buffers to these nets in the rounds below. The masters
+# are swapped in the database, since replace_cell here leaves the estimated
+# parasitics marked stale, and the next repair stops on EST-0104.
+set broadcast_slew  180.0
+set broadcast_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set broadcast_count [dict create]
+set broadcast_worst 0.0
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+foreach driver [get_cells broadcast*] {
+  set inst   [sta::sta_to_db_inst $driver]
+  set output [get_nets -of_objects [get_pins -of_objects $driver -filter direction==output]]
+  set loads  [get_pins -of_objects $output -filter direction==input]
+  foreach size $broadcast_sizes {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+    set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    if {$slew <= $broadcast_slew} break
+  }
+  dict incr broadcast_count $size
+  set broadcast_worst [expr {max($broadcast_worst, $slew)}]
+}
+puts [format "global route: broadcast drivers %s, worst slice pin %.1f ps" $broadcast_count $broadcast_worst]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
 # Legalising the repair's buffers in the crowded channels moves them off the
 # places that the repair chose, and the nets routed again after it were not
-# judged. Their slew is read on the new routes and repaired again, until no
-# miss is left or three rounds have passed.
+# judged. Their slew and the hold at the fast corner are read on the new
+# routes and repaired again, until both hold or three rounds have passed.
+# Hold is repaired again when it falls under the floor: in top run 23 the
+# first repair ended at +15.0 ps, the new routes read +11.8 ps, and the
+# routed wires +0.3 ps at FF.
+set grt_hold_floor 12.0
+set fast_scene     [sta::find_scene fast]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "global route: $misses slew and capacitance misses after legalisation, round $round"
-  if {$misses == 0} break
+  set hold [expr {1e12 * [sta::worst_slack_scene $fast_scene min]}]
+  puts [format "global route: %d slew and capacitance misses, hold %+.1f ps at the fast corner after legalisation, round %d" \
+    $misses $hold $round]
+  if {$misses == 0 && $hold >= $grt_hold_floor} break
   report_check_types -max_slew -max_capacitance -violators
   global_route -start_incremental -allow_congestion
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+    -max_buffer_percent $hold_buffer_percent -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

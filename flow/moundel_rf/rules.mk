@@ -113,16 +113,11 @@ $(eval $(call moundel_rf_step,4_1_cts,$(MOUNDEL_RF_B)/4_1_cts.odb,$(MOUNDEL_RF_B
 $(eval $(call moundel_rf_step,4_2_cts_repair,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,$(MOUNDEL_RF_B)/4_1_cts.odb,cts_repair,,flow/common/clock_slew.tcl))
 $(eval $(call moundel_rf_step,5_1_global_route,$(MOUNDEL_RF_B)/5_1_global_route.odb,$(MOUNDEL_RF_B)/4_2_cts_repair.odb,global_route))
 $(eval $(call moundel_rf_step,5_2_detail_route,$(MOUNDEL_RF_B)/5_2_detail_route.odb,$(MOUNDEL_RF_B)/5_1_global_route.odb,detail_route))
-# Slew misses on the routed wires are repaired by threshold swaps (5_3_swap),
-# which move no cell and change no wire. The ECO that rebuffers, repairs hold
-# and routes again (5_3_eco) has not yet finished a run on the top, since its
-# detailed routing stopped on DRT-1231, so it stays out unless
-# MOUNDEL_RF_ECO=1 puts it in place of the swaps.
-MOUNDEL_RF_ECO ?= 0
-export MOUNDEL_RF_FILL_FROM := $(if $(filter 1,$(MOUNDEL_RF_ECO)),5_3_eco,5_3_swap)
-$(eval $(call moundel_rf_step,5_3_swap,$(MOUNDEL_RF_B)/5_3_swap.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,swap,,flow/moundel_rf/eco_extract.tcl flow/common/final.tcl))
-$(eval $(call moundel_rf_step,5_3_eco,$(MOUNDEL_RF_B)/5_3_eco.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,eco,,flow/moundel_rf/eco_extract.tcl flow/common/eco.tcl flow/common/final.tcl))
-$(eval $(call moundel_rf_step,5_4_fill,$(MOUNDEL_RF_B)/5_4_fill.odb,$(MOUNDEL_RF_B)/$(MOUNDEL_RF_FILL_FROM).odb,fill))
+# The last slew, setup and hold misses on the routed wires are repaired by
+# threshold swaps (5_3_swap), which move no cell and change no wire, so fill
+# follows them directly.
+$(eval $(call moundel_rf_step,5_3_swap,$(MOUNDEL_RF_B)/5_3_swap.odb,$(MOUNDEL_RF_B)/5_2_detail_route.odb,swap,,flow/moundel_rf/eco_extract.tcl flow/common/final.tcl flow/common/swap.tcl))
+$(eval $(call moundel_rf_step,5_4_fill,$(MOUNDEL_RF_B)/5_4_fill.odb,$(MOUNDEL_RF_B)/5_3_swap.odb,fill))
 $(eval $(call moundel_rf_step,6_final,$(MOUNDEL_RF_B)/final.odb,$(MOUNDEL_RF_B)/5_4_fill.odb,final,,flow/common/final.tcl))
 
 # bump sites as the supply sources of sign-off

@@ -140,6 +140,53 @@ proc nearest_tour {units start} {
   return $order
 }
 
+# A nearest-neighbour tour ends with long hops back to the units that it
+# passed by. In top run 23 one such hop ran 88 um along the middle channel,
+# from a pass-through register to u_read.op_valid[1], between two leaves of
+# the tree, and left hold at FF 0.3 ps over. A stretch of the tour is
+# reversed wherever that makes the tour shorter (2-opt), until no reversal
+# does, with both ends held at the scan pins.
+proc shorten_tour {units origin} {
+  set count [llength $units]
+  lassign $origin x(0) y(0)
+  set index 1
+  foreach unit $units {
+    lassign $unit x($index) y($index)
+    incr index
+  }
+  set x($index) $x(0)
+  set y($index) $y(0)
+  set order {}
+  for {set k 0} {$k <= $index} {incr k} {
+    lappend order $k
+  }
+
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $count} {incr i} {
+      set a [lindex $order [expr {$i - 1}]]
+      set b [lindex $order $i]
+      set ab [expr {abs($x($a) - $x($b)) + abs($y($a) - $y($b))}]
+      for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
+        set c [lindex $order $j]
+        set e [lindex $order [expr {$j + 1}]]
+        set gain [expr {$ab + abs($x($c) - $x($e)) + abs($y($c) - $y($e))
+          - abs($x($a) - $x($c)) - abs($y($a) - $y($c))
+          - abs($x($b) - $x($e)) - abs($y($b) - $y($e))}]
+        if {$gain > 0} {
+          set order [concat [lrange $order 0 [expr {$i - 1}]] \
+            [lreverse [lrange $order $i $j]] [lrange $order [expr {$j + 1}] end]]
+          set b [lindex $order $i]
+          set ab [expr {abs($x($a) - $x($b)) + abs($y($a) - $y($b))}]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return [lmap k [lrange $order 1 end-1] {lindex $units [expr {$k - 1}]}]
+}
+
 # The flops of one clock are split by their angle from the scan pins into
 # sectors of equal size, one chain each, the southern sector on the lowest
 # port. A chain runs out through the upper half of its sector and back
@@ -170,7 +217,7 @@ proc chains_by_sector {members origin count} {
     set outward [nearest_tour $upper $origin]
     set back    [lreverse [nearest_tour $lower $origin]]
     set flops {}
-    foreach unit [concat $outward $back] {
+    foreach unit [shorten_tour [concat $outward $back] $origin] {
       lappend flops {*}[lindex $unit 3]
     }
     lappend chains $flops

@@ -1,20 +1,20 @@
 # ============================================================================
-# swap.tcl    slew repair on the routed top by threshold swaps
+# swap.tcl    last repairs on the routed top by threshold swaps
 # ============================================================================
 
 # The flow's extraction of the routed wires gives the same slews as
 # sign-off's: top run 22 read 341.2 ps at place2694/Y in both. On those
-# wires, each cell that drives a pin over the slew limit takes the next
-# faster threshold flavour of the same cell (R to L, L to SL). The flavours
-# share one footprint and one set of pin shapes, so no cell moves and no
-# wire changes: this stage needs no placement and no routing, where the
-# ECO that rebuffers and routes again stopped on DRT-1231 in each of its
-# runs. Pins that the swaps leave over the limit are listed; sign-off
-# judges them.
+# wires, each cell that drives a pin over its slew limit, a slice's input
+# pins included, takes the next faster threshold flavour of the same cell
+# (R to L, L to SL). The flavours share one footprint and one set of pin
+# shapes, so no cell moves and no wire changes, and this stage needs no
+# placement and no routing. Pins that the swaps leave over their limit are
+# listed; sign-off judges them.
 
 set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/final.tcl
+source [file dirname [info script]]/../common/swap.tcl
 
 # Pins within this share of their limit count as misses too, since the
 # final stage extracts again on the filled database.
@@ -23,7 +23,11 @@ set swap_slew_margin 0.03
 # pin of its cells (default_max_transition)
 set swap_slew_limit  320.0
 set swap_rounds      3
-set flavor_faster    {R L L SL}
+# Setup is repaired to release 1.0's margin at SS and hold to this margin at
+# FF; a hold swap that leaves a path through the cell under the setup
+# margin is taken back.
+set swap_setup_margin 66
+set swap_hold_margin  6
 
 read_stage 5_2_detail_route
 puts "swap: [rename_clashing_nets [ord::get_db_block]] nets renamed"
@@ -37,21 +41,37 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitics
 foreach corner $stage_corners {
-    read_spef -corner $corner $build/5_3_eco.spef
+    read_spef -corner $corner $build/5_3_swap.spef
 }
 
-# swap_misses MARGIN: {pin slew limit} of each pin of a standard cell whose
-# slew at any loaded corner passes (1 - MARGIN) of the limit; the slices'
-# pins carry no limit in their views, and physical cells have no timing
+# The slice views give each input pin its own max_transition (250 ps on
+# data and control, 100 ps at the clock pin), which the kit's default does
+# not cover.
+set slice_slew_limit [dict create]
+set handle [open $slice_lib(slow)]
+foreach {match pin limit} [regexp -all -inline \
+    {pin\("([^"]+)"\)\s*\{\s*direction : input;\s*max_transition : ([0-9.]+)} [read $handle]] {
+    dict set slice_slew_limit $pin $limit
+}
+close $handle
+
+# swap_misses MARGIN: {pin slew limit} of each pin of a standard cell or a
+# slice whose slew at any loaded corner passes (1 - MARGIN) of its limit;
+# physical cells have no timing
 proc swap_misses {margin} {
-    global swap_slew_limit
-    set limit $swap_slew_limit
+    global swap_slew_limit slice_slew_limit
     set misses {}
     foreach inst [get_cells *] {
-        if {[get_property $inst ref_name] eq "rf_slice"} continue
+        set slice [expr {[get_property $inst ref_name] eq "rf_slice"}]
         foreach pin [get_pins -of_objects $inst] {
             set slew [get_property $pin slew_max]
             if {$slew eq ""} continue
+            set limit $swap_slew_limit
+            if {$slice} {
+                set port [get_property $pin lib_pin_name]
+                if {![dict exists $slice_slew_limit $port]} continue
+                set limit [dict get $slice_slew_limit $port]
+            }
             if {$slew > (1.0 - $margin) * $limit} {
                 lappend misses [list [get_full_name $pin] $slew $limit]
             }
@@ -63,7 +83,6 @@ proc swap_misses {margin} {
 # swap_driver PIN: the cell that drives PIN's net, or PIN's own cell for an
 # output, takes its next faster flavour; returns 1 if it changed
 proc swap_driver {pin_name} {
-    global flavor_faster
     set pin [get_pins $pin_name]
     if {[get_property $pin direction] eq "output"} {
         set driver $pin
@@ -75,22 +94,12 @@ proc swap_driver {pin_name} {
         return 0
     }
     set inst [get_cells -of_objects $driver]
-    if {[get_property $inst ref_name] eq "rf_slice"} {
-        puts "swap: $pin_name is driven by a slice, left"
+    set master [swap_flavor $inst faster]
+    if {$master eq ""} {
+        puts "swap: $pin_name: [get_full_name $inst] ([get_property $inst ref_name]) has no faster flavour, left"
         return 0
     }
-    set master [get_property $inst ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor] || $flavor eq "SL"} {
-        puts "swap: $pin_name: [get_full_name $inst] ($master) has no faster flavour, left"
-        return 0
-    }
-    set faster [dict get $flavor_faster $flavor]
-    set cells [get_lib_cells -quiet */$stem$faster]
-    if {![llength $cells]} {
-        error "swap: no library cell $stem$faster"
-    }
-    replace_cell $inst [lindex $cells 0]
-    puts [format "swap: %s %s -> %s, for %s" [get_full_name $inst] $master $stem$faster $pin_name]
+    puts [format "swap: %s %s -> %s, for %s" [get_full_name $inst] $master [get_property $inst ref_name] $pin_name]
     return 1
 }
 
@@ -113,10 +122,11 @@ foreach miss $last {
     lassign $miss name slew limit
     puts [format "  left: %s %.1f ps (limit %.1f)" $name $slew $limit]
 }
-foreach scene [sta::scenes] {
-    puts [format "swap: %s setup %+.1f ps, hold %+.1f ps" $scene \
-        [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-        [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-}
+swap_report "swap: after slew"
+
+puts "swap: [swap_setup slow $swap_setup_margin $swap_rounds] cells swapped for setup"
+puts "swap: [swap_hold fast slow $swap_hold_margin $swap_setup_margin $swap_rounds] cells swapped for hold"
+swap_report "swap: after setup and hold"
+puts "swap: [llength [swap_misses 0.0]] pins over their slew limit at the end"
 
 write_stage 5_3_swap
