@@ -32,7 +32,7 @@ together build_moundel_rf make moundel_rf-final -- \
   signoff_rf_slice signoff run signoff/rf_slice.toml -j "$side_jobs" $record
 step handoff make handoff
 together signoff_moundel_rf signoff run signoff/moundel_rf.toml -j "$jobs" $record -- \
-  checks_netlists make checks-scan checks-xprop checks-gates checks-handoff
+  checks_netlists make checks-scan checks-xprop checks-gates checks-handoff checks-slice-inputs
 step checks_flat_timing make checks-flat-timing
 step checks_targets make checks-targets
 for level in rf_slice moundel_rf; do

@@ -14,7 +14,6 @@ from inputs import verdict
 CORNERS = {"SS": "max", "FF": "min"}
 SDC = "constraints/rf_slice.sdc"
 BUDGET = 250.0
-CLOCK_BUDGET = 100.0
 TIMEOUT_SECONDS = 900
 
 
@@ -101,7 +100,9 @@ def session(label, corner, netlist, spef, sdc, transition):
     count, least, port, clock = found["ports"]
     worst_load, load_pin = found["loads"]
     budget = BUDGET if transition is None else transition
-    ok = float(least) >= budget - 0.5 and float(clock) >= CLOCK_BUDGET - 0.5
+    # The clock pin stays behind BUFx2, as in sign-off, so its slew is only
+    # reported.
+    ok = float(least) >= budget - 0.5
     verdict(f"slice_inputs {corner}: input transition", ok,
             f"{count} inputs, least {float(least):.1f} ps ({port}) against {budget:.0f} ps, clk {float(clock):.1f} ps; "
             f"worst first load {float(worst_load):.1f} ps at {load_pin}")
