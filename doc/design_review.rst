@@ -115,7 +115,8 @@ Closure review
 The first full pass (slice run 11, top run 12) was reviewed against its own
 sign-off reports, and the following faults held (C1 to C6). Closure rounds
 one and two, and the read-back of the hand-off views, added C7 to C11, and round three C12. Round
-four closed C7, and C12 is met without a diagnosed fix. Each
+four closed C7, and C12 is met without a diagnosed fix. Release 1.1 added
+C13 to C18 from release 1.0's open findings, and gives C12 its cause. Each
 names the run that covers it, and *Moundel-RF runs* keeps the records.
 
 .. list-table::
@@ -279,5 +280,90 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        slice run 16's views (whose tree moved registers behind the clock
        gates), met port skew, and so do top runs 22 and 23: 31.3 ps at SS
        in top run 22's sign-off run, no port register over. Why the east
-       end came back in line was not analysed; the check stays its cover.
+       end came back in line is given in C17; the check stays its cover.
      - the top's port-skew check, top runs 20 to 23
+   * - C13
+     - The slice's timing views carried no ``max_transition``, so the
+       transition that the top delivers at the slices' input pins was judged
+       by neither level, and the slice was signed off behind a BUFx2 driving
+       cell. On top run 23's sign-off netlist and SS parasitics, 58 of the
+       1,536 slice input pins lay over 320 ps (the worst 359.2 ps at
+       ``g_slice[0].u_slice/rd_index[22]``) and 766 over 200 ps.
+     - high
+     - The slice has an input transition budget of 250 ps on data and
+       control inputs and 100 ps at the clock pin (*Moundel-RF
+       specification*, section 8.2). The flow times and repairs the slice at it, with a 10 ps edge
+       for hold, the views carry it as ``max_transition``, and the top's
+       repair, threshold swaps and sign-off hold each pin to it. Sign-off
+       wants a driving cell on every slice input and then ignores the
+       transition, so ``make checks-slice-inputs`` times the slice at the
+       budget (*Power recovery, release 1.1*, section 3).
+     - ``make checks-slice-inputs`` (slice run 19: setup +48.3 ps at SS,
+       hold +8.1 ps at FF at the budget); the top's sign-off slew check, top
+       run 25 (no slice input pin over its budget)
+   * - C14
+     - The control nets from the west column to the eight slices
+       (``cp_row``, ``cp_valid``, ``bist_pattern`` and their like) ran about
+       180 um from BUFx2 repair buffers and passed the 320 ps slew limit in
+       top run 23 only after threshold swaps (318.9 ps at ``place2792/A``).
+     - medium
+     - Every net that reaches eight or more slice inputs (138 nets) gets two
+       planned drivers, each at the middle of four slices' pins beside the
+       stack, placed before global placement and sized on the global routes
+       to 180 ps at the pins. In top run 25 no slice pin is over 250 ps, but
+       19 pins on the nets that feed the drivers lie over 320 ps (383.8 ps
+       at ``broadcast83_south/A``): select outputs of the middle channel
+       reach both drivers of a read-select bit, 106 um apart, through
+       chains of repair buffers. Open, listed in ``signoff/pending``.
+     - the top's sign-off slew check, top run 25
+   * - C15
+     - The top passed hold at FF by 0.3 ps on one scan hop
+       (``u_passthrough.middle_data[105]`` to ``u_read.op_valid[1]/SI``), 88 um
+       along the middle channel between two leaves, where flat timing reads
+       hold inside a level 4 to 6 ps worse than alone.
+     - medium
+     - Each chain's tour is shortened by reversing stretches (2-opt) with its
+       ends held at the scan pins, which removed every hop over 88 um; the
+       global-route stage repairs hold again while it reads under 12 ps after
+       legalisation, and the swap stage takes cells on the last hold misses
+       to a slower threshold flavour where setup allows. Top run 25 holds
+       +13.8 ps at FF in its sign-off run, with setup +75.6 ps.
+     - the top's sign-off hold check, top run 25
+   * - C16
+     - The top's ``5_3_eco`` stage (rebuffering and routing again) stopped on
+       DRT-1231 in each of its runs and never completed, yet stayed in the
+       flow behind a switch.
+     - low
+     - Taken out of the flow: its script and rules are gone, and fill
+       follows the threshold swaps (``5_3_swap``). The slice's own ECO
+       stage, which completes, stays.
+     - ``flow/moundel_rf/rules.mk``; top run 25
+   * - C17
+     - Why the top's east end came back in line between top runs 20 and 21
+       (C12) was not analysed.
+     - medium
+     - The flow, constraints and hand-off scripts of the top were the same at
+       both runs, and the slice's clock latency moves the east end and the
+       rest of the top together, since one balance chain feeds both. The new
+       slice views changed the top's synthesis and placement: in top run 21
+       the centre of the east end's registers lay at x = 284.0 um, one
+       repeater fewer along the middle channel than run 20's, and the router
+       kept the chain on M4 where run 20 had a 32.5 um M2 detour (11.8 ps
+       added at FF by the routed chain against 31.1 ps). On top run 23's
+       routed wires the east end is 24.5 ps after the other registers at SS
+       (42 registers, 539.5 ps against 515.0 ps), within the 62.5 ps port
+       skew, but the tree still balances it on the M5 estimate only, so C12
+       stays a weakness (*Power recovery, release 1.1*, section 6).
+     - the top's port-skew check, top runs 21 to 25
+   * - C18
+     - ``repair_design`` at the top's global routing reported slew
+       violations on the west column's broadcast nets and changed nothing.
+     - low
+     - All 22 were the drivers' own outputs (``place2786/Y`` 278.3 ps against
+       its 256 ps target). The views gave the slice pins no limit, so the
+       loads asked nothing, and the driver check judges a lumped load on the
+       Liberty table (about 250 ps at the net's 42.6 fF), which leaves out
+       the 180 um wire's resistance that made the 278 ps. With the views'
+       ``max_transition`` the same command on the same database inserts 231
+       buffers in 96 nets; the planned drivers of C14 now carry these nets.
+     - top run 23's global-route database, read again

@@ -127,8 +127,25 @@ table; *Moundel-RF runs* keeps the records.
      -
      - 2.738%, limit 3%
      -
+   * - slice (run 19)
+     - 12.07 mW
+     - 0.577% VDD
+     - 0.721%, share 0.75%
+     - the arrays' clock buffers, now BUFx6f
+   * - top (run 25)
+     - 107.7 mW, the slices' 12.07 mW each included
+     - 1.32% VDD, 1.46% VSS
+     - 1.83%, share 2.25%
+     - not read
+   * - block (release 1.1)
+     -
+     -
+     - 2.55%, limit 3%
+     -
 
-Both levels meet their shares, and the block its 3% (``make checks-targets``
+Slice run 19 and top run 25 are release 1.1's, from ``make signoff`` at
+commit ``0a90578``; their 1.25 times figures are the workload's scaled, and
+the top's run failed on slew and routing, not on its drop. Both levels meet their shares, and the block its 3% (``make checks-targets``
 in ``make signoff`` at commit ``5f5b974``, where both levels' sign-off runs
 passed). Earlier rounds, on the same grids, gave 0.592% for slice run 14 and
 1.61% for top run 17 (2.75% in all), and 0.591% for slice run 15 and 1.63%

@@ -219,6 +219,15 @@ period of the receiving clock, with no hold check.
 The read latency is four cycles, the wakeup answer two, and the load-return bus
 three (interface, sections 3, 5 and 7).
 
+Inside the block, each slice's inputs have a transition budget of 250 ps on
+data and control pins and 100 ps at the clock pin, at every corner
+(*Moundel-RF specification*, section 8.2). The slice's Liberty views carry
+these figures as ``max_transition`` on every input pin, so that a user who
+places the slice elsewhere, or reads the top flat, holds the pins to them.
+The slice's own sign-off run times its inputs behind ``BUFx2_ASAP7_75t_L``,
+since sign-off needs a driving cell, and ``make checks-slice-inputs`` times
+the slice's final netlist at the budget.
+
 7 Control ring
 ==============
 

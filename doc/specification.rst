@@ -830,9 +830,11 @@ shift mode.
 
 Each input of the slice also has a transition budget. The top delivers at
 most 250 ps at every data and control input pin and at most 100 ps at the
-clock pin, at every corner. The slice is timed and repaired at those
-transitions, its timing views carry them as ``max_transition`` on the input
-pins, and the top is repaired and signed off against them. The data and
+clock pin, at every corner. The slice's flow times and repairs the data and
+control inputs at 250 ps, with a 10 ps edge for hold, and keeps the clock
+pin behind ``BUFx2_ASAP7_75t_L`` as sign-off does. Its timing views carry
+both figures as ``max_transition`` on the input pins, and the top is
+repaired and signed off against them. The data and
 control figure lies 22% under the 320 ps slew limit, so that the top's
 broadcast nets from the west column keep a margin, and the clock figure
 covers the 73 to 84 ps that the top's tree delivered at SS.

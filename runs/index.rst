@@ -38,6 +38,9 @@ run  netlist   entries  stage reached       WNS ps  TNS ps  hold ps  overflow   
 14   RTL       80       final, GDS          +9.0    0.0     +5.3     0, 48.0% usage          0    3544 (52%)  52m    *Closure, round two*
 15   RTL       80       final, GDS          +23.6   0.0     +5.3     0, 48.0% usage          0    3544 (52%)  104m   *Closure, round three*
 16   RTL       80       final, GDS          +22.4   0.0     +5.2     0, 47.9% usage          0    3544 (52%)  38m    *Closure, round four*
+17   RTL       80       final, GDS          +122.2  0.0     -12.5    \-                      0    3527 (51%)  43m    *Power recovery, release 1.1*
+18   RTL       80       final, GDS          -54.0   -54.0   -1.8     \-                      0    \-          40m    *Power recovery, release 1.1*
+19   RTL       80       final, GDS          +51.7   0.0     +8.9     \-                      0    \-          52m    *Power recovery, release 1.1*
 ===  ========  =======  ==================  ======  ======  =======  ======================  ===  ==========  =====  ====================================================
 
 Run 7 differs from run 6 in the placement density only (0.60 in place of 0.55).
@@ -83,6 +86,18 @@ machine, at ``f78a01a``, with the same figures; they are those of its whole
 sign-off run, and its time is the second build's wall clock of make from
 synthesis through the hand-off views on eleven threads, 21 minutes of it in
 detailed routing.
+Runs 17 to 19 carry release 1.1's RTL, with the write data held per group,
+and the input transition budget. Run 17's core grew to 309.258 um at 46%
+utilization; from run 18 on the core keeps 302.292 um (47.06% at the
+floorplan). Run 18 repairs hold at a sharp input edge, and run 19 keeps the
+clock pin behind BUFx2 in the flow and repairs setup in the ECO stage. Run
+19's ECO stage ran three times on the same routed database (the arrays'
+clock buffers in place, moved, then as BUFx6f); its figures are those of
+the sign-off run of the second, and of ``make signoff`` for the third
+(*Power recovery, release 1.1*, section 7). Their figures are those of
+their whole sign-off runs (run 18's area was not read), and their times the
+wall clock of make from synthesis through the hand-off views on eleven
+threads, about 22 minutes of it in detailed routing.
 
 2 moundel_rf
 ============
@@ -115,6 +130,8 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 21   RTL       302.29 x 23.22  final, GDS        +63.9   0.0     +1.0     \-                       0    1583.1    332.3 x 219.2  42m    *Closure, round four*
 22   RTL       302.29 x 23.22  final, GDS        +64.5   0.0     +0.3     0, 13.9% M7 usage        0    1586.1    332.3 x 219.2  23m    *Closure, round four*
 23   RTL       302.29 x 23.22  final, GDS        +64.5   0.0     +0.3     0, 13.9% M7 usage        0    1586.1    332.3 x 219.2  2m     *Closure, round four*
+24   RTL       302.29 x 23.22  final, GDS        +82.5   0.0     +7.3     \-                       \-   \-        332.3 x 219.2  23m    *Power recovery, release 1.1*
+25   RTL       302.29 x 23.22  final, GDS        +75.6   0.0     +13.8    \-                       1    1624.8    332.3 x 219.2  22m    *Power recovery, release 1.1*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -176,13 +193,19 @@ from run 22's routed database and reused by ``make signoff`` at
 ``5f5b974``. The figures of runs 21 to 23 are those of their whole sign-off
 runs, and their times the wall clock of make on ten threads, from synthesis
 to GDS (runs 21 and 22) and from the swaps to GDS (run 23).
+Runs 24 and 25 carry release 1.1's top flow (planned broadcast drivers,
+setup and hold swaps, no ``5_3_eco``). Run 24 was built by ``make
+moundel_rf-final`` on slice run 19's first views, and its figures are the
+swap stage's own on the routed wires (its sign-off run was not run). Run 25
+is the top that ``make signoff`` built at ``0a90578`` on slice run 19's
+final views; its figures are those of its whole sign-off run.
 
 3 Not run
 =========
 
-The top's ECO stage that rebuffers and routes again (``5_3_eco``) has not
-completed a run and is left out of ``make signoff``; all three of its runs on
-top run 17 stopped in detailed routing on DRT-1231. From top run 23 on, the
-threshold swaps (``5_3_swap``) repair the top's slew on the routed wires in
-its place. The bench's ten runs pass on the RTL and on both netlists and
+The top's ECO stage that rebuffers and routes again (``5_3_eco``) never
+completed a run; all three of its runs on top run 17 stopped in detailed
+routing on DRT-1231. From top run 23 on, the threshold swaps (``5_3_swap``)
+repair the top's slew on the routed wires in its place, and from top run 24
+on the stage is no longer in the flow. The bench's ten runs pass on the RTL and on both netlists and
 are not counted in these tables.

@@ -13,13 +13,35 @@ The specification is in `doc/`:
 
 ## Status
 
+### Release 1.1 (in progress, not signed off)
+
+Release 1.1 takes the block's power down at the same function, period, workload and outline, and closes what release 1.0 left open. Its goals are at most 12.4 mW a slice and 110 mW for the top with its eight slices, at sign-off's power corner (TT), and they stand in the sign-off configurations. The run record *Power recovery, release 1.1* in `runs/` gives the power breakdown by class, each fix and its run. The figures below come from `make signoff` run from a clean checkout of commit `0a90578` in the build folder that held slice run 19, which it reused, and built top run 25 on its views. The slice ends SIGNOFF PASS with both of its goals met; the top meets its power goal, timing, IR drop and every other check but two, listed in `signoff/pending`, so release 1.1 is not yet signed off and no release commit names it.
+
+| target | goal or limit | slice run 19 | top run 25 |
+|---|---|---|---|
+| power at the workload (TT) | slice 12.4 mW, top 110 mW | 12.073 mW (14.289 in release 1.0) | 107.7 mW, of it 11.15 mW in the top's own cells (125.1) |
+| setup at SS | release 1.0's margin within 2 ps (slice +22.4, top +64.5 ps) | +52.6 ps | +75.6 ps |
+| hold at FF | at least +5 ps | +8.1 ps | +13.8 ps |
+| static IR drop at the workload | falls with the power | 0.577% (0.588%) | 1.46% (1.603%) |
+| slice input transition | 250 ps data and control, 100 ps clock | timed at the budget by `make checks-slice-inputs`: setup +48.3 ps, hold +8.1 ps | no slice input pin over its budget |
+| slew | 320 ps | met | 19 pins over, worst 383.8 ps at `broadcast83_south/A` (open) |
+| router markers | none | none | 1 M4 spacing marker at `g_slice[4]`'s west pins (open) |
+| outline | 7,020 um2 slice, fixed | 7,019.2 um2, 47.06% utilization at the floorplan | 332.316 x 219.240 um |
+| verdict | SIGNOFF PASS | SIGNOFF PASS rf_slice: 27 passed | SIGNOFF FAIL moundel_rf: 26 passed; failed: routing, electrical (both in `signoff/pending`) |
+
+The top's run and its project checks come from the same `make signoff`; `make checks-slice-inputs` ran by hand on the slice's sign-off run, since `make signoff` runs it only from commit `7a1456a` on. The run record gives the power by class before and after for each level.
+
+Closed in release 1.1: the power breakdown (section 1 of the run record); the write data held per group by the early group decode (RTL, slice 14.29 to 12.07 mW, with bench, coverage and mutants passing at both levels); the slice's input transition budget in its constraints and views, with its own check; the slice's closure on the routed wires (setup and hold repaired in its ECO, the arrays' clock buffers as BUFx6f for the drop); the top's planned broadcast drivers (no slice pin over its budget); the top's hold (+13.8 ps); the top's `5_3_eco`, taken out of the flow since it never completed; the causes of review rows C12 and C18, written down. Open: the top's slew on the nets that feed the broadcast drivers (19 pins) and one router marker at the slices' west pins, both in `signoff/pending`; the release runs (`signoff run --release`) and the release commit, which wait for SIGNOFF PASS at both levels; review row C12 stays a weakness (the east end is balanced on the tree's estimate only). The review rows C13 to C18 give each finding with its run.
+
+### Release 1.0
+
 Release 1.0 is signed off at both levels, and was made by commit `d701c0f`, whose message names it. `make signoff` ran from a clean checkout of commit `5f5b974` (slice run 16, top run 23, built in the same build folder from the same files) and ended with all eight of its steps passing:
 
     SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS moundel_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     signoff: 8 passed, 0 failed
 
-`signoff/pending` is empty. `signoff run --release` on the same build, with the figures of `runs/signoff.csv` that this run recorded, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed`. The figures below come from that `make signoff` run; the commits after `5f5b974` change documents, run records, pictures and `runs/signoff.csv` only. The RTL is frozen at commit `71b4444`. The run record *Closure, round four* in `runs/` gives the last round's diagnosis and fixes, and `runs/index.rst` lists every run.
+Checking out `d701c0f` and running `make signoff` rebuilds it. `signoff/pending` was empty. `signoff run --release` on the same build, with the figures of `runs/signoff.csv` that this run recorded, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed`. The figures below come from that `make signoff` run; the commits from `5f5b974` to `960b006` change documents, run records, pictures and `runs/signoff.csv` only. Release 1.0's RTL is that of commit `71b4444`. The run record *Closure, round four* in `runs/` gives the last round's diagnosis and fixes, and `runs/index.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,5 +103,5 @@ It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at
 | `flow/rf_slice/`, `flow/moundel_rf/` | synthesis settings and the OpenROAD stages of each level |
 | `flow/handoff/` | the hand-off views of both levels |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check and the project's own checks |
+| `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check, the project's own checks and the power breakdown by class (`scripts/analysis/`) |
 | `runs/` | run table, run records and pictures |
