@@ -130,7 +130,7 @@ table; *Moundel-RF runs* keeps the records.
    * - slice (run 19)
      - 12.07 mW
      - 0.577% VDD
-     - 0.721%, share 0.75%
+     - 0.722%, share 0.75%
      - the arrays' clock buffers, now BUFx6f
    * - top (run 25)
      - 107.7 mW, the slices' 12.07 mW each included

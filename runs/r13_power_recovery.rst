@@ -1,6 +1,6 @@
-==========================
+===========================
 Power recovery, release 1.1
-==========================
+===========================
 
 Release 1.0 draws 14.29 mW a slice and 125.1 mW for the top with its eight
 slices at the workload (slice run 16, top run 23), where the specification
@@ -27,22 +27,22 @@ toggles are transitions a cycle, averaged over the switched capacitance.
 
 The slice's power by class, slice run 16, is given in the following table.
 
-=====================================  =====  =====  ======  ========  ========  =======  =================
-class                                  cells  mW     share   wire pF   pin pF    toggles  repair buffers, mW
-=====================================  =====  =====  ======  ========  ========  =======  =================
-arrays (two 64 x 28)                   2      4.562  31.9%   0.01      0.00      \-       \-
-write data's broadcast                 4455   3.949  27.6%   7.99      6.23      0.85     567, 2.377
-read selects and read multiplexers     11481  1.644  11.5%   20.59     23.19     0.14     1068, 1.087
-checkpoint path                        6289   0.975  6.8%    10.74     13.39     0.14     570, 0.546
-clock tree and gates                   673    0.929  6.5%    1.13      1.66      0.90     \-
-entry storage and its half gates       1480   0.675  4.7%    3.48      9.16      0.04     \-
-write stage registers                  136    0.477  3.3%    0.68      0.54      0.79     \-
-hold buffers                           1638   0.400  2.8%    1.03      1.04      0.37     \-
-read port registers                    212    0.312  2.2%    0.56      0.39      0.22     \-
-write select decode                    1426   0.297  2.1%    5.81      5.40      0.10     349, 0.233
-write stage inputs                     157    0.068  0.5%    0.47      0.18      0.31     \-
-all                                    27936  14.289         53.75               \-      2,554, 4.243
-=====================================  =====  =====  ======  ========  ========  =======  =================
+=====================================  =====  ======  ======  =======  ======  =======  ===============
+class                                  cells  mW      share   wire pF  pin pF  toggles  repair buffers
+=====================================  =====  ======  ======  =======  ======  =======  ===============
+arrays (two 64 x 28)                   2      4.562   31.9%   0.01     0.00    \-       \-
+write data's broadcast                 4455   3.949   27.6%   7.99     6.23    0.85     567, 2.377 mW
+read selects and read multiplexers     11481  1.644   11.5%   20.59    23.19   0.14     1068, 1.087 mW
+checkpoint path                        6289   0.975   6.8%    10.74    13.39   0.14     570, 0.546 mW
+clock tree and gates                   673    0.929   6.5%    1.13     1.66    0.90     1, 0.011 mW
+entry storage and its half gates       1480   0.675   4.7%    3.48     9.16    0.04     \-
+write stage registers                  136    0.477   3.3%    0.68     0.54    0.79     \-
+hold buffers                           1638   0.400   2.8%    1.03     1.04    0.37     \-
+read port registers                    212    0.312   2.2%    0.56     0.39    0.22     \-
+write select decode                    1426   0.297   2.1%    5.81     5.40    0.10     349, 0.233 mW
+write stage inputs, scan, other        256    0.068   0.5%    1.41     2.36    \-       83, 0.000 mW
+all                                    28048  14.289  100%    53.42    63.37   \-       2638, 4.254 mW
+=====================================  =====  ======  ======  =======  ======  =======  ===============
 
 The arrays' figure is their Liberty's internal power at the workload, whose
 checkpoint writes keep both arrays enabled 91% of the time; it is fixed by
@@ -65,19 +65,19 @@ take 0.40 mW in 1,638 cells.
 The top's own cells by class, top run 23, are given in the following table.
 The eight slices add 114.32 mW, each at its own sign-off run's figure.
 
-=====================================  =====  =====  ======  ========  ========  =======  =================
-class                                  cells  mW     share   wire pF   pin pF    toggles  repair buffers, mW
-=====================================  =====  =====  ======  ========  ========  =======  =================
-pass-through bus                       2598   5.353  49.6%   10.65     4.53      0.85     22, 0.000
-clock tree and gates                   330    1.629  15.1%   0.68      1.31      1.87     \-
-scoreboard and wakeup, logic           4083   1.128  10.5%   5.95      6.57      0.27     281, 0.394
-nets into the slices                   1206   1.044  9.7%    8.57      3.57      0.31     313, 0.520
-scoreboard and wakeup, registers       356    0.532  4.9%    1.63      0.94      0.23     \-
-hold buffers                           1448   0.444  4.1%    0.75      0.82      0.70     \-
-operand outputs                        520    0.340  3.2%    0.28      2.59      0.43     \-
-read stage, sequencer, BIST, ring      1144   0.311  2.9%    1.36      1.92      0.06     \-
-all                                    11685  10.781         32.24               \-      \-
-=====================================  =====  =====  ======  ========  ========  =======  =================
+=====================================  =====  ======  ======  =======  ======  =======  ===============
+class                                  cells  mW      share   wire pF  pin pF  toggles  repair buffers
+=====================================  =====  ======  ======  =======  ======  =======  ===============
+pass-through bus                       2598   5.353   49.6%   10.65    4.53    0.85     22, 0.000 mW
+clock tree and gates                   330    1.629   15.1%   0.68     1.31    1.87     2, 0.027 mW
+scoreboard and wakeup, logic           4083   1.128   10.5%   5.95     6.57    0.27     281, 0.394 mW
+nets into the slices                   1206   1.044   9.7%    8.57     3.57    0.31     313, 0.520 mW
+scoreboard and wakeup, registers       356    0.532   4.9%    1.63     0.94    0.23     \-
+hold buffers                           1448   0.444   4.1%    0.75     0.82    0.70     \-
+operand outputs                        520    0.340   3.2%    0.28     2.59    0.43     4, 0.000 mW
+read stage, sequencer, BIST, ring      1129   0.311   2.9%    2.28     3.45    \-       120
+all                                    11670  10.781  100%    \-       \-      \-       \-
+=====================================  =====  ======  ======  =======  ======  =======  ===============
 
 The pass-through bus moves 257 bits through three register stages, every
 bit changing in nearly every cycle at the workload; its wires are set by the
@@ -336,7 +336,7 @@ write stage registers                  0.477            0.434
 hold buffers                           0.400            0.438
 read port registers                    0.312            0.317
 write select decode                    0.297            0.296
-other                                  0.069            0.086
+other                                  0.068            0.086
 all                                    14.289           12.073
 =====================================  ===============  ===============
 
@@ -371,6 +371,17 @@ fixed slew of 84 ps at the clock pin, and top run 25's branch of one
 BUFx16f a pair of slices delivers another. The other netlist checks (scan
 chains, unknowns after reset, gate activity, the slice's inputs at their
 budget) passed.
+
+Flat timing across the levels passed in both modes (func setup +16.3 ps at
+SS, hold +9.3 ps at FF), and so did the targets (the slice's utilization
+47.06% at the floorplan, SLVT 0% and 13.4%, the slices' registers 8 ps after
+the top's, the drop at 1.25 times the peak 0.722% and 1.829%, 2.551% in
+all). ``make signoff`` ended::
+
+  signoff: 6 passed, 2 failed
+
+``runs/signoff.csv``, which this run renewed in its own checkout, was not
+committed: it keeps release 1.0's figures until a release run renews it.
 
 8 Still open
 ============

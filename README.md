@@ -27,11 +27,13 @@ Release 1.1 takes the block's power down at the same function, period, workload 
 | slew | 320 ps | met | 19 pins over, worst 383.8 ps at `broadcast83_south/A` (open) |
 | router markers | none | none | 1 M4 spacing marker at `g_slice[4]`'s west pins (open) |
 | outline | 7,020 um2 slice, fixed | 7,019.2 um2, 47.06% utilization at the floorplan | 332.316 x 219.240 um |
+| flat timing across the levels | met in both modes; setup at least release 1.0's +11.1 ps within 2 ps | func setup +16.3 ps (SS), hold +9.3 ps (FF) | `make checks-flat-timing` on both runs |
+| SLVT share, clock balance, IR drop at 1.25 x peak | 35%; 62.5 ps; 0.75%, 2.25%, 3% | slice 0%, 0.722% | top 13.4%, slices' registers +8 ps after the top's, 1.829%; 2.551% in all (`make checks-targets`) |
 | verdict | SIGNOFF PASS | SIGNOFF PASS rf_slice: 27 passed | SIGNOFF FAIL moundel_rf: 26 passed; failed: routing, electrical (both in `signoff/pending`) |
 
-The top's run and its project checks come from the same `make signoff`; `make checks-slice-inputs` ran by hand on the slice's sign-off run, since `make signoff` runs it only from commit `7a1456a` on. The run record gives the power by class before and after for each level.
+`make signoff` ended `signoff: 6 passed, 2 failed`: the top's sign-off run and the netlist checks, whose hand-off read-back failed (below); flat timing, the targets, the scan chains, unknowns after reset and the gate activity passed. The top's run and its project checks come from the same `make signoff`; `make checks-slice-inputs` ran by hand on the slice's sign-off run, since `make signoff` runs it only from commit `7a1456a` on. The run record gives the power by class before and after for each level.
 
-Closed in release 1.1: the power breakdown (section 1 of the run record); the write data held per group by the early group decode (RTL, slice 14.29 to 12.07 mW, with bench, coverage and mutants passing at both levels); the slice's input transition budget in its constraints and views, with its own check; the slice's closure on the routed wires (setup and hold repaired in its ECO, the arrays' clock buffers as BUFx6f for the drop); the top's planned broadcast drivers (no slice pin over its budget); the top's hold (+13.8 ps); the top's `5_3_eco`, taken out of the flow since it never completed; the causes of review rows C12 and C18, written down. Open: the top's slew on the nets that feed the broadcast drivers (19 pins) and one router marker at the slices' west pins, both in `signoff/pending`; the release runs (`signoff run --release`) and the release commit, which wait for SIGNOFF PASS at both levels; review row C12 stays a weakness (the east end is balanced on the tree's estimate only). The review rows C13 to C18 give each finding with its run.
+Closed in release 1.1: the power breakdown (section 1 of the run record); the write data held per group by the early group decode (RTL, slice 14.29 to 12.07 mW, with bench, coverage and mutants passing at both levels); the slice's input transition budget in its constraints and views, with its own check; the slice's closure on the routed wires (setup and hold repaired in its ECO, the arrays' clock buffers as BUFx6f for the drop); the top's planned broadcast drivers (no slice pin over its budget); the top's hold (+13.8 ps); the top's `5_3_eco`, taken out of the flow since it never completed; the causes of review rows C12 and C18, written down. Open: the top's slew on the nets that feed the broadcast drivers (19 pins) and one router marker at the slices' west pins, both in `signoff/pending`; the hand-off views' read-back, whose top view gives a clock latency at SS 5.6 to 8.5 ps from the flat arrivals (the slice's views take the clock pin's slew of top run 17, which top run 25's branch no longer delivers); the release runs (`signoff run --release`) and the release commit, which wait for SIGNOFF PASS at both levels; review row C12 stays a weakness (the east end is balanced on the tree's estimate only). The review rows C13 to C18 give each finding with its run.
 
 ### Release 1.0
 
