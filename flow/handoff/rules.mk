@@ -104,19 +104,40 @@ $(HANDOFF_TOP_OUT)/moundel_rf.lef: $(HANDOFF_STAMPS)/moundel_rf.lef.sha
 	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/abstract.tcl) && mv $@.tmp $@
 
 # handoff_top_view CORNER: the top's Liberty view on the slice's view of the
-# same corner
+# same corner, with its clock tree paths from the flat arrivals of both
+# levels at that corner
+HANDOFF_WORK = $(HANDOFF_OUT)/work
+
 define handoff_top_view
-$(HANDOFF_STAMPS)/moundel_rf_$(1).lib.sha: $(HANDOFF_SLICE_OUT)/rf_slice_$(1).lib handoff-flows handoff-force
+$(HANDOFF_STAMPS)/moundel_rf_$(1)_arrivals.sha: $(HANDOFF_TOP_OUT)/moundel_rf.v $(HANDOFF_TOP_OUT)/moundel_rf_$(1).spef \
+	  $(HANDOFF_SLICE_OUT)/rf_slice.v $(HANDOFF_SLICE_OUT)/rf_slice_$(1).spef handoff-force
+	@$(HANDOFF_HASH) $$@ -s $(1) $$(filter-out handoff-force,$$^) constraints/moundel_rf.sdc \
+	  $(HANDOFF_FLOW)/clock_arrivals.tcl $(HANDOFF_FLOW)/view_setup.tcl
+
+$(HANDOFF_WORK)/moundel_rf_$(1)_arrivals.txt: $(HANDOFF_STAMPS)/moundel_rf_$(1)_arrivals.sha
+	@echo "handoff: moundel_rf $(1) flat clock arrivals"
+	@mkdir -p $$(@D)
+	@$$(call handoff_run,moundel_rf_$(1)_arrivals,HANDOFF_CORNER=$(1) \
+	  HANDOFF_NETLIST=$(HANDOFF_TOP_OUT)/moundel_rf.v HANDOFF_CELL=moundel_rf \
+	  HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/moundel_rf_$(1).spef \
+	  HANDOFF_PARTITION=rf_slice HANDOFF_PARTITION_NETLIST=$(HANDOFF_SLICE_OUT)/rf_slice.v \
+	  HANDOFF_PARTITION_SPEF=$(HANDOFF_SLICE_OUT)/rf_slice_$(1).spef \
+	  HANDOFF_SDC=constraints/moundel_rf.sdc HANDOFF_ARRIVALS=$$@ \
+	  sta -no_init -no_splash -exit $(HANDOFF_FLOW)/clock_arrivals.tcl)
+
+$(HANDOFF_STAMPS)/moundel_rf_$(1).lib.sha: $(HANDOFF_SLICE_OUT)/rf_slice_$(1).lib \
+	  $(HANDOFF_WORK)/moundel_rf_$(1)_arrivals.txt handoff-flows handoff-force
 	@$(HANDOFF_HASH) $$@ -s $(1) $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
-	  $(HANDOFF_SLICE_OUT)/rf_slice_$(1).lib constraints/moundel_rf.sdc $(HANDOFF_FLOW)/timing_view.tcl
+	  $(HANDOFF_SLICE_OUT)/rf_slice_$(1).lib $(HANDOFF_WORK)/moundel_rf_$(1)_arrivals.txt \
+	  constraints/moundel_rf.sdc $(HANDOFF_FLOW)/timing_view.tcl $(HANDOFF_FLOW)/view_setup.tcl
 
 $(HANDOFF_TOP_OUT)/moundel_rf_$(1).lib: $(HANDOFF_STAMPS)/moundel_rf_$(1).lib.sha
 	@echo "handoff: moundel_rf $(1) timing view"
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,moundel_rf_$(1),HANDOFF_CORNER=$(1) HANDOFF_DATABASE=$(HANDOFF_TOP)/final.odb \
 	  HANDOFF_SPEF=$(HANDOFF_TOP)/final.spef HANDOFF_PARTITION_LIB=$(HANDOFF_SLICE_OUT)/rf_slice_$(1).lib \
-	  HANDOFF_SDC=constraints/moundel_rf.sdc HANDOFF_VIEW=$$@.tmp \
-	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/timing_view.tcl) && mv $$@.tmp $$@
+	  HANDOFF_SDC=constraints/moundel_rf.sdc HANDOFF_ARRIVALS=$(HANDOFF_WORK)/moundel_rf_$(1)_arrivals.txt \
+	  HANDOFF_VIEW=$$@.tmp $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/timing_view.tcl) && mv $$@.tmp $$@
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))

@@ -3,22 +3,13 @@
 # ============================================================================
 
 set corner $::env(HANDOFF_CORNER)
-set suffix [dict get {slow SS typical TT fast FF} $corner]
-set kit    $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/view_setup.tcl
 
 # ----------------------------------------------------------------------------
 # libraries of this corner only
 # ----------------------------------------------------------------------------
 
-# With several corners loaded, the fast view takes the slow clock-to-output,
-# so each corner is written in a session of its own.
-source $kit/liberty_suppressions.tcl
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach flavor {L R SL} {
-  dict for {group release} $releases {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${suffix}_nldm_$release.lib*]
-  }
-}
+handoff_read_kit $corner
 read_liberty $::env(HANDOFF_PARTITION_LIB)
 
 # ----------------------------------------------------------------------------
@@ -32,18 +23,7 @@ read_spef $::env(HANDOFF_SPEF)
 # constraints
 # ----------------------------------------------------------------------------
 
-# The top's SDC names a driving cell for every input, which the model would
-# count into every arc, so set_driving_cell does nothing while it is read.
-# The scan paths stay timed, as in the slice's views.
-rename set_driving_cell handoff_set_driving_cell
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-set ::scan_en_free     1
-read_sdc $::env(HANDOFF_SDC)
-rename set_driving_cell {}
-rename handoff_set_driving_cell set_driving_cell
-
-set_clock_latency -source 0 [all_clocks]
+handoff_read_constraints $::env(HANDOFF_SDC)
 
 write_timing_model -library_name moundel_rf_$corner -cell_name moundel_rf $::env(HANDOFF_VIEW)
 
@@ -53,10 +33,11 @@ write_timing_model -library_name moundel_rf_$corner -cell_name moundel_rf $::env
 
 # write_timing_model picks the earliest and latest sink counting a slice's
 # own tree, but writes only the arrival at the slice's clock pin, so that
-# the view's maximum fell below its minimum. The paths are taken again from
-# every register and written over the model's: a top register at its clock
-# pin, a slice at its clock pin plus the slice view's own path. The model
-# drops the derates, so they go here too.
+# the view's maximum fell below its minimum. The paths are written over the
+# model's from the flat arrivals at every register of both levels
+# (clock_arrivals.tcl, same corner and constraints, no derates), since on
+# the slices' views the arrival at a slice's clock pin sees the pin's whole
+# capacitance at the pin and came 5.6 to 8.5 ps late at SS on top run 25.
 
 # clock_tree_paths TEXT, PIN: {type sense first last} of each clock tree
 # path group in a pin's group of a Liberty text, by character index
@@ -110,53 +91,31 @@ proc clock_tree_values {text group} {
   return $pairs
 }
 
-unset_timing_derate
-
-set handle [open $::env(HANDOFF_PARTITION_LIB)]
-set partition_text [read $handle]
+# PORT EDGE TYPE ARRIVAL_PS SINK, one line each
+set latency [dict create]
+set handle [open $::env(HANDOFF_ARRIVALS)]
+foreach line [split [read $handle] \n] {
+  if {[string trim $line] eq ""} continue
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]]} {
+    error "$::env(HANDOFF_ARRIVALS): unparsed line '$line'"
+  }
+  lassign $line port edge type value sink
+  dict set latency $port $type $edge [list $value $sink]
+}
 close $handle
-regexp {\mcell\s*\(\s*"?(\w+)"?\s*\)} $partition_text -> partition
 
 set handle [open $::env(HANDOFF_VIEW)]
 set view_text [read $handle]
 close $handle
 
 foreach clock [all_clocks] {
-  set edges [list rise [sta::time_sta_ui [lindex [$clock waveform] 0]] \
-                  fall [sta::time_sta_ui [lindex [$clock waveform] 1]]]
-
-  # earliest and latest register
-  set latency [dict create]
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set tree {min {rise 0 fall 0} max {rise 0 fall 0}}
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $partition} {
-      set tree {}
-      foreach group [clock_tree_paths $partition_text [get_property $pin lib_pin_name]] {
-        if {[lindex $group 1] ne "positive_unate"} {
-          error "$partition [get_property $pin lib_pin_name] has a [lindex $group 1] clock tree path"
-        }
-        dict set tree [lindex $group 0] [clock_tree_values $partition_text $group]
-      }
-    }
-    foreach type {min max} {
-      foreach {edge time} $edges {
-        if {![dict exists $tree $type $edge]} {
-          error "[get_full_name $pin] has no $type clock tree path on the $edge edge"
-        }
-        set arrival [get_property $pin arrival_${type}_$edge]
-        if {![string is double -strict $arrival]} continue
-        set value [expr {$arrival - $time + [dict get $tree $type $edge]}]
-        if {![dict exists $latency $type $edge]
-            || ($type eq "min" && $value < [lindex [dict get $latency $type $edge] 0])
-            || ($type eq "max" && $value > [lindex [dict get $latency $type $edge] 0])} {
-          dict set latency $type $edge [list $value [get_full_name $pin]]
-        }
-      }
-    }
+  set port [get_name [lindex [get_property $clock sources] 0]]
+  if {![dict exists $latency $port]} {
+    error "$::env(HANDOFF_ARRIVALS) has no arrival for $port"
   }
+  set port_latency [dict get $latency $port]
 
   # the view's groups, from the last one back
-  set port [get_name [lindex [get_property $clock sources] 0]]
   foreach group [lreverse [clock_tree_paths $view_text $port]] {
     lassign $group type sense first last
     if {$sense ne "positive_unate"} {
@@ -164,10 +123,10 @@ foreach clock [all_clocks] {
     }
     set body [string range $view_text $first $last]
     foreach {edge written} [clock_tree_values $view_text $group] {
-      if {![dict exists $latency $type $edge]} {
+      if {![dict exists $port_latency $type $edge]} {
         error "no register of $port has a $type arrival on the $edge edge"
       }
-      lassign [dict get $latency $type $edge] value sink
+      lassign [dict get $port_latency $type $edge] value sink
       puts [format "handoff: %s %s %s clock tree path %.3f ps at %s, model wrote %.3f ps" \
         $port $edge $type $value $sink $written]
       regsub "(cell_$edge\\s*\\(\\s*scalar\\s*\\)\\s*\\x7b\\s*values\\s*\\(\\s*\")\[^\"\]*" $body \

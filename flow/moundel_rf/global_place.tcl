@@ -189,10 +189,24 @@ puts "global_place: $crossing bus nets across the slices kept, each driven by a 
 # channel and one north of it, and each of them drives its four slices. The
 # net's other loads stay with the original driver. repair.tcl and
 # global_route.tcl size the new drivers.
+#
+# The source of such a net is often a small select cell of the middle
+# channel (AO21x1, INVx1). Left to drive both drivers' inputs, 106 um apart,
+# it reached them over some 125 um of wire, partly through a BUFx2 that
+# timing-driven placement put beside the far driver: the global routes read
+# 240 ps at broadcast83_south/A, under repair_design's 256 ps, and the routed
+# wires of top run 25 read 384 ps at sign-off's slow corner (19 such pins
+# over the 320 ps limit). So each pair of drivers also gets a feed buffer,
+# which the source drives with its other loads and which drives the pair.
+# Global placement places the feed between its source and the two drivers;
+# its output net is dont_touch there, which keeps the buffer removal of
+# timing-driven placement from taking the feed out.
 set broadcast_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set broadcast_width  [ord::dbu_to_microns [$broadcast_master getWidth]]
-set broadcast_nets 0
+set broadcast_nets  0
+set broadcast_feeds 0
 set broadcasts {}
+set feeds {}
 foreach net [$block getNets] {
   set slice_pins {}
   foreach iterm [$net getITerms] {
@@ -217,6 +231,18 @@ foreach net [$block getNets] {
     set x [expr {$slice_east + $halo_x + 0.2}]
   }
 
+  set feed_net $net
+  if {[llength [dict get $halves south]] && [llength [dict get $halves north]]} {
+    set feed     [odb::dbInst_create $block $broadcast_master "broadcast${broadcast_nets}_feed"]
+    set feed_net [odb::dbNet_create $block "broadcast${broadcast_nets}_feed"]
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $channel_low]
+    $feed setPlacementStatus PLACED
+    lappend feeds $feed_net
+    incr broadcast_feeds
+  }
+
   dict for {half group} $halves {
     if {![llength $group]} continue
     set group  [lsort -real -index 1 $group]
@@ -228,15 +254,18 @@ foreach net [$block getNets] {
       [lindex $entry 0] disconnect
       [lindex $entry 0] connect $output
     }
-    [$driver findITerm A] connect $net
+    [$driver findITerm A] connect $feed_net
     [$driver findITerm Y] connect $output
     $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $driver setPlacementStatus FIRM
     lappend broadcasts $driver
   }
+  if {$feed_net ne $net} {
+    $feed_net setDoNotTouch 1
+  }
   incr broadcast_nets
 }
-puts "global_place: $broadcast_nets broadcasts into the slices, with [llength $broadcasts] drivers at the middle of their slice pins"
+puts "global_place: $broadcast_nets broadcasts into the slices, with [llength $broadcasts] drivers at the middle of their slice pins and $broadcast_feeds feeds"
 
 # ----------------------------------------------------------------------------
 # placement
@@ -253,6 +282,9 @@ global_placement -timing_driven -routability_driven -density 0.6
 # otherwise pull each toward its source, and are legalized with the rest.
 foreach driver $broadcasts {
   $driver setPlacementStatus PLACED
+}
+foreach feed_net $feeds {
+  $feed_net setDoNotTouch 0
 }
 
 # The fences only guide global placement. Removed now, they let repair

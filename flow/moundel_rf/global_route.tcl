@@ -31,6 +31,21 @@ set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
 # ----------------------------------------------------------------------------
+# clock ports
+# ----------------------------------------------------------------------------
+
+# The tree gives its root nets double spacing, the net from a clock port to
+# its first buffer too, while the ports stand one track apart on the west
+# edge. In top run 26 the router's one marker was that spacing between the
+# ring_clk and ring_update pins on M6. These short nets take the default
+# rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || ![llength [$net getBTerms]]} continue
+  $net setNonDefaultRule NULL
+  puts "[$net getName]: default rule from its port to its first buffer"
+}
+
+# ----------------------------------------------------------------------------
 # M7 over the slices
 # ----------------------------------------------------------------------------
 
@@ -101,8 +116,9 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # broadcast drivers on the global routes
 # ----------------------------------------------------------------------------
 
-# Each broadcast driver (global_place.tcl) takes the smallest buffer that
-# holds its slice pins to this slew at the slow corner on the global routes.
+# Each broadcast driver (global_place.tcl), and then each feed of a pair of
+# drivers (repair.tcl), takes the smallest buffer that holds its loads to
+# this slew at the slow corner on the global routes.
 # The routed wires read up to 17% more than the global routes in the trial
 # with one driver a net (268 ps against 313 ps), so this leaves the slice
 # views' 250 ps after routing. It stays under repair_design's 200 ps, which
@@ -115,7 +131,7 @@ set broadcast_count [dict create]
 set broadcast_worst 0.0
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-foreach driver [get_cells broadcast*] {
+foreach driver [concat [get_cells -quiet {broadcast*_south broadcast*_north}] [get_cells -quiet broadcast*_feed]] {
   set inst   [sta::sta_to_db_inst $driver]
   set output [get_nets -of_objects [get_pins -of_objects $driver -filter direction==output]]
   set loads  [get_pins -of_objects $output -filter direction==input]
@@ -130,7 +146,7 @@ foreach driver [get_cells broadcast*] {
   dict incr broadcast_count $size
   set broadcast_worst [expr {max($broadcast_worst, $slew)}]
 }
-puts [format "global route: broadcast drivers %s, worst slice pin %.1f ps" $broadcast_count $broadcast_worst]
+puts [format "global route: broadcast drivers and feeds %s, worst load pin %.1f ps" $broadcast_count $broadcast_worst]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

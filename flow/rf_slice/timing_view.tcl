@@ -35,13 +35,15 @@ if {[info exists ::clock_tree_built]} {
     set_clock_latency -source 0 [all_clocks]
 }
 
-# The top drives each slice's clock pin through a BUFx16f for four slices,
-# and the slice's tree takes that slew, not an ideal edge: on top run 17's
-# extracted wires the pins read 73 to 84 ps at SS and 52 to 66 ps at FF, and
-# with an ideal edge the top's view came 10.6 ps short of the flat arrivals
-# at SS. The worst pin's figure is applied; at TT, which top run 17 did not
-# extract apart, the mean of the two.
-array set clock_pin_slew {slow 84 typical 75 fast 66}
+# The top drives each slice's clock pin through one BUFx16f for a pair of
+# slices, and the slice's tree takes that slew, not an ideal edge: with an
+# ideal edge the top's view came 10.6 ps short of the flat arrivals at SS
+# (top run 17). On top run 25's sign-off extraction the eight clock pins read
+# 63.1 to 68.6 ps at SS, 48.9 to 55.6 ps at TT and 42.2 to 49.6 ps at FF; the
+# worst pin's figure of each corner is applied. The figures of top run 17's
+# branch (84, 75 and 66 ps) left the top's view 5.6 to 8.5 ps over the flat
+# arrivals at SS on top run 25.
+array set clock_pin_slew {slow 69 typical 56 fast 50}
 set_input_transition $clock_pin_slew($corner) [get_ports $clock_port]
 
 write_timing_model -library_name rf_slice_$corner -cell_name rf_slice $view
