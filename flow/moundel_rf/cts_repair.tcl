@@ -15,6 +15,7 @@ read_constraints
 set_parasitics
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_constraints_on_parasitics
 
 file delete $build/reports/4_2_before_repair.rpt $build/reports/4_2_cts_repair.rpt
 report_stage_timing $build/reports/4_2_before_repair.rpt

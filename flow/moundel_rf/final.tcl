@@ -28,6 +28,7 @@ write_spef $build/final.spef
 foreach corner $stage_corners {
   read_spef -corner $corner $build/final.spef
 }
+read_constraints_on_parasitics
 
 report_stage final
 report_stage_timing $build/reports/final.rpt

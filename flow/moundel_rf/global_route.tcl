@@ -88,6 +88,7 @@ global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_constraints_on_parasitics
 file delete $build/reports/5_1_before_repair.rpt $build/reports/5_1_global_route.rpt
 report_stage_timing $build/reports/5_1_before_repair.rpt
 

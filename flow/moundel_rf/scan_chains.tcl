@@ -337,6 +337,91 @@ foreach clock [lsort [array names chains_of]] {
 close $report
 puts "scan_chains: $hop_buffers hops longer than $hop_buffer_um um buffered"
 
+# ----------------------------------------------------------------------------
+# scan ports of the slices
+# ----------------------------------------------------------------------------
+
+# The slices' scan ports stand at the south end of the west edge with the
+# other scan pins, and the north slices' chains start and end up to 159 um
+# away. Timing-driven placement takes out their port buffers, so the port
+# alone drove the wire to a repair buffer beside the slice: in top run 27
+# the far end of scan_in[28] read 364.9 ps at SS on the routed wires, over
+# the 320 ps limit, and scan_out[28] 260.1 ps. So each scan port whose other
+# end lies more than 50 um away gets a row of buffers between the two, one
+# for each 50 um of the way, with the one nearest the port beside its pin.
+set row_master     [$db findMaster BUFx4f_ASAP7_75t_L]
+set row_spacing_um 50.0
+set row_buffers 0
+
+# buffer_row NAME FROM TO BTERM: a row of buffers from the net FROM to the
+# net TO, spread from the centre of TO's far end toward the pin of BTERM
+# (scan_in) or from FROM's driver toward it (scan_out)
+proc buffer_row {name count from to start bterm towards_pin} {
+  global block row_master row_buffers
+  lassign [centre $bterm] pin_x pin_y
+  lassign $start far_x far_y
+  set previous $from
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $row_master ${name}_$index]
+    set output [expr {$index == $count - 1 ? $to : [odb::dbNet_create $block ${name}_$index]}]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    # the share of the way from the pin
+    set share [expr {$towards_pin ? double($count - 1 - $index) / $count : double($index) / $count}]
+    if {$share == 0.0} {
+      place_beside_pin $buffer $bterm
+    } else {
+      $buffer setLocation [expr {round($pin_x + ($far_x - $pin_x) * $share)}] \
+        [expr {round($pin_y + ($far_y - $pin_y) * $share)}]
+      $buffer setPlacementStatus PLACED
+    }
+    set previous $output
+    incr row_buffers
+  }
+}
+
+proc way_um {from to} {
+  global block
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double([$block getDbUnitsPerMicron])}]
+}
+
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction port]} continue
+  set net [$bterm getNet]
+  if {$direction eq "in"} {
+    set ends [$net getITerms]
+  } else {
+    set ends [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  }
+  if {![llength $ends]} continue
+  set far_x 0.0
+  set far_y 0.0
+  foreach iterm $ends {
+    lassign [$iterm getAvgXY] found x y
+    set far_x [expr {$far_x + $x / double([llength $ends])}]
+    set far_y [expr {$far_y + $y / double([llength $ends])}]
+  }
+  set way   [way_um [centre $bterm] [list $far_x $far_y]]
+  set count [expr {int(ceil($way / $row_spacing_um))}]
+  if {$count < 2} continue
+
+  # The port's net keeps the port; the far end moves to a net of its own.
+  set far_net [odb::dbNet_create $block scan_${direction}_row$port]
+  foreach iterm $ends {
+    reconnect $iterm $far_net
+  }
+  if {$direction eq "in"} {
+    buffer_row scan_in_row${port} $count $net $far_net [list $far_x $far_y] $bterm 0
+  } else {
+    buffer_row scan_out_row${port} $count $far_net $net [list $far_x $far_y] $bterm 1
+  }
+  puts [format "scan_chains: scan_%s\[%d\] and its far end %.1f um apart, %d buffers between" \
+    $direction $port $way $count]
+}
+puts "scan_chains: $row_buffers buffers between the slices' scan ports and their far ends"
+
 # New buffers join the supply nets.
 global_connect
 

@@ -70,6 +70,17 @@ proc read_constraints {} {
   read_sdc $::env(MOUNDEL_RF_SDC)
 }
 
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the SDC picks on the parasitics loaded when it is
+# read. Read before them, as every stage read it up to top run 27, it named
+# another register than sign-off does (u_bist.address[0] at 273.2 ps at FF
+# in place of u_read.stage3_valid[0] at 261.3 ps), and the flow read hold at
+# lk_index[15] 11.9 ps better than sign-off's +3.7 ps. A stage that times on
+# its parasitics reads the SDC again once they are in.
+proc read_constraints_on_parasitics {} {
+  read_constraints
+}
+
 proc write_stage {name} {
   global build
   write_db $build/$name.odb

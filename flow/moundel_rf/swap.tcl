@@ -43,6 +43,7 @@ set_parasitics
 foreach corner $stage_corners {
     read_spef -corner $corner $build/5_3_swap.spef
 }
+read_constraints_on_parasitics
 
 # The slice views give each input pin its own max_transition (250 ps on
 # data and control, 100 ps at the clock pin), which the kit's default does
