@@ -60,4 +60,4 @@ foreach clock [all_clocks] {
 }
 close $output
 file rename -force $::env(HANDOFF_ARRIVALS).tmp $::env(HANDOFF_ARRIVALS)
-puts "handoff: flat clock arrivals at $corner in $::env(HANDOFF_ARRIVALS)"
+puts "handoff: flat clock arrivals at $::env(HANDOFF_CORNER) in $::env(HANDOFF_ARRIVALS)"
