@@ -116,7 +116,8 @@ The first full pass (slice run 11, top run 12) was reviewed against its own
 sign-off reports, and the following faults held (C1 to C6). Closure rounds
 one and two, and the read-back of the hand-off views, added C7 to C11, and round three C12. Round
 four closed C7, and C12 is met without a diagnosed fix. Release 1.1 added
-C13 to C18 from release 1.0's open findings, and gives C12 its cause. Each
+C13 to C18 from release 1.0's open findings, gives C12 its cause, and added
+C19 to C21 while closing the top. Each
 names the run that covers it, and *Moundel-RF runs* keeps the records.
 
 .. list-table::
@@ -300,7 +301,7 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        budget (*Power recovery, release 1.1*, section 3).
      - ``make checks-slice-inputs`` (slice run 19: setup +48.3 ps at SS,
        hold +8.1 ps at FF at the budget); the top's sign-off slew check, top
-       run 25 (no slice input pin over its budget)
+       runs 25 and 28 (no slice input pin over its budget)
    * - C14
      - The control nets from the west column to the eight slices
        (``cp_row``, ``cp_valid``, ``bist_pattern`` and their like) ran about
@@ -313,9 +314,13 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        to 180 ps at the pins. In top run 25 no slice pin is over 250 ps, but
        19 pins on the nets that feed the drivers lie over 320 ps (383.8 ps
        at ``broadcast83_south/A``): select outputs of the middle channel
-       reach both drivers of a read-select bit, 106 um apart, through
-       chains of repair buffers. Open, listed in ``signoff/pending``.
-     - the top's sign-off slew check, top run 25
+       (AO21x1, INVx1) drove both drivers of a read-select bit, 106 um
+       apart, over about 125 um of wire, which the global routes read at
+       240 ps and sign-off's extraction at 384 ps. From top run 26 on each
+       pair of drivers has a feed buffer of its own, which global placement
+       puts between the source and the pair (138 BUFx4f). Top run 28 has no
+       pin over the limit. Closed.
+     - the top's sign-off slew check, top runs 25 and 28
    * - C15
      - The top passed hold at FF by 0.3 ps on one scan hop
        (``u_passthrough.middle_data[105]`` to ``u_read.op_valid[1]/SI``), 88 um
@@ -327,8 +332,9 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        global-route stage repairs hold again while it reads under 12 ps after
        legalisation, and the swap stage takes cells on the last hold misses
        to a slower threshold flavour where setup allows. Top run 25 holds
-       +13.8 ps at FF in its sign-off run, with setup +75.6 ps.
-     - the top's sign-off hold check, top run 25
+       +13.8 ps at FF in its sign-off run, with setup +75.6 ps, and top run
+       28, with the reference register of C20, +11.7 ps and +69.7 ps.
+     - the top's sign-off hold check, top runs 25 and 28
    * - C16
      - The top's ``5_3_eco`` stage (rebuffering and routing again) stopped on
        DRT-1231 in each of its runs and never completed, yet stayed in the
@@ -367,3 +373,49 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        ``max_transition`` the same command on the same database inserts 231
        buffers in 96 nets; the planned drivers of C14 now carry these nets.
      - top run 23's global-route database, read again
+   * - C19
+     - The top's hand-off view gave ``clk`` a clock latency 5.6 to 8.5 ps
+       over the flat arrivals at SS in top run 25 (rising minimum 388.9 ps
+       against 382.4 ps). On the slices' views the pair's BUFx16f sees each
+       slice's whole clock pin capacitance (22.8 fF) at the pin and took
+       66.5 ps, where with the slices' netlists and parasitics most of it
+       lies behind the clock wire's resistance and the same buffer took
+       58.3 ps. The slice views' clock pin slew (84 ps of top run 17's
+       branch, 69 ps on top run 25's) moved their paths by 1.4 ps only.
+     - medium
+     - The top's view takes its clock tree paths from the flat arrivals of
+       both levels, one session a corner (``flow/handoff/clock_arrivals.tcl``);
+       the slice views take the clock pin slew that top run 25's branch
+       delivers (69, 56 and 50 ps at SS, TT and FF). The read-back then
+       compares the view with the same flat arrivals, so it checks the
+       writing of the view and no longer the method (C8).
+     - ``make checks-handoff``, clock latency against flat arrivals
+   * - C20
+     - The flow read the top's hold at FF 6.8 to 11.9 ps better than
+       sign-off (top run 26: +11.5 against +4.7 ps; top run 27: +10.6
+       against +3.7 ps at ``lk_index[15]``). The port budgets count from the
+       register nearest the mean clock arrival, which the SDC picks on the
+       parasitics loaded when it is read; every stage read it before its
+       parasitics and named another register (``u_bist.address[0]``,
+       273.2 ps at FF) than sign-off (``u_read.stage3_valid[0]``, 261.3 ps).
+       Read again on the extracted wires, the flow gives sign-off's +3.7 ps.
+     - high
+     - The tree repair, global routing, swap and final stages read the SDC
+       again once their parasitics are in. Top run 28: hold +9.8 ps at FF on
+       the flow's extraction after the swaps. The slice's flow already reads
+       its SDC again on the estimated wires after the tree and at global
+       routing; its ECO reads it before the extracted wires and was not
+       changed (slice run 19's sign-off run holds +8.1 ps).
+     - the top's sign-off hold check, top run 28
+   * - C21
+     - The slices' scan ports stand at the south end of the west edge, up
+       to 159 um from the north slices' chains. Timing-driven placement took
+       out their port buffers, and the port's own driver reached a repair
+       buffer beside the slice over 140 um of wire: 364.9 ps at SS at
+       ``wire1940/A`` (``scan_in[28]``) in top run 27, and ``scan_out[28]``
+       260.1 ps.
+     - medium
+     - Each scan port whose far end lies over 50 um away gets a row of
+       BUFx4f between them, one for each 50 um, the nearest beside the pin
+       (83 buffers on 32 ports, ``flow/moundel_rf/scan_chains.tcl``).
+     - the top's sign-off slew check, top run 28

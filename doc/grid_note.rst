@@ -132,22 +132,23 @@ table; *Moundel-RF runs* keeps the records.
      - 0.577% VDD
      - 0.722%, share 0.75%
      - the arrays' clock buffers, now BUFx6f
-   * - top (run 25)
-     - 107.7 mW, the slices' 12.07 mW each included
-     - 1.32% VDD, 1.46% VSS
-     - 1.83%, share 2.25%
+   * - top (run 28)
+     - 107.65 mW, the slices' 12.07 mW each included
+     - 1.33% VDD, 1.47% VSS
+     - 1.834%, share 2.25%
      - not read
    * - block (release 1.1)
      -
      -
-     - 2.55%, limit 3%
+     - 2.556%, limit 3%
      -
 
-Slice run 19 and top run 25 are release 1.1's, from ``make signoff`` at
-commit ``0a90578``; their 1.25 times figures are the workload's scaled, and
-the top's run failed on slew and routing, not on its drop. Both levels meet their shares, and the block its 3% (``make checks-targets``
-in ``make signoff`` at commit ``5f5b974``, where both levels' sign-off runs
-passed). Earlier rounds, on the same grids, gave 0.592% for slice run 14 and
+Slice run 19 and top run 28 are release 1.1's, from ``make signoff`` at
+commit ``1bd0ae3``, where both levels' sign-off runs passed; their 1.25
+times figures are the workload's scaled (``make checks-targets`` in the same
+run). Top run 25, at ``0a90578``, had read 1.32% VDD and 1.46% VSS at
+107.7 mW. Release 1.0's figures come from ``make signoff`` at commit
+``5f5b974``, where both levels' sign-off runs passed. Earlier rounds, on the same grids, gave 0.592% for slice run 14 and
 1.61% for top run 17 (2.75% in all), and 0.591% for slice run 15 and 1.63%
 for top run 20 (2.779% in all).
 

@@ -65,17 +65,18 @@ Both levels' Liberty views are written without the input driving cell, which
 would otherwise be counted into every arc. The top's clock tree paths are
 written by the view's own script and not by ``write_timing_model``, which
 gave the top's ``clk`` a maximum without the slices' own trees. Each is the
-earliest or latest register of the block, where a register inside a slice
-counts as the arrival at the slice's clock pin plus the slice view's own
-clock tree path. In top run 20 on slice run 15, the top's view gave a
-latency of 392.8 ps where flat timing gave 390.7 ps (374.9 against
-385.5 ps in top run 17, before the slice's views took the clock pin's
-slew).
+earliest or latest register of the block in a flat session of that corner,
+with both levels' netlists and parasitics. Up to release 1.0 a register
+inside a slice counted as the arrival at the slice's clock pin on the
+slice's view plus that view's own clock tree path; with one clock buffer
+for a pair of slices (top run 25) that put the slices' whole pin
+capacitance at the pin and read 5.6 to 8.5 ps over the flat arrivals at SS
+(*Moundel-RF design review record*, row C19).
 
-The read-back was last run by ``make signoff`` at commit ``5f5b974`` on
-slice run 16 and top run 23 (*Closure, round four*, in the run records),
-where it passed. At SS the top's view gives ``clk`` a rising latency of
-380.3 to 466.6 ps where flat timing gives 380.3 to 465.6 ps. The SDC files source the
+The read-back was last run by ``make signoff`` at commit ``1bd0ae3`` on
+slice run 19 and top run 28 (*Power recovery, release 1.1*, in the run
+records), where it passed. At SS the top's view gives ``clk`` a rising
+latency of 381.1 to 508.1 ps, as flat timing does. The SDC files source the
 sign-off command's ``sdc.tcl`` for the mean clock arrival at the registers,
 which chip integration needs as well.
 
@@ -319,20 +320,29 @@ The delivered views have the following limits.
 - In the shift mode every clock gate has ``SE`` held at 1. OpenSTA then
   passes no rising edge through the gate, so the registers behind the held
   gates launch nothing in ``sta`` and their paths are left untimed, 1,851
-  endpoints in the slice and 1,280 in the top (slice run 16, top run 23,
-  ``make signoff`` at commit ``5f5b974``).
+  endpoints in the slice and 1,280 in the top (slice run 19, top run 28,
+  ``make signoff`` at commit ``1bd0ae3``; the same counts in release 1.0).
   Sign-off times them, and the functional mode times the same endpoints.
   The read-back counts them apart and fails on any other unconstrained
   endpoint.
 - The slice's Liberty views take its clock tree paths at a fixed slew on
-  its clock pin, the worst that top run 17's extracted wires gave (84 ps at
-  SS, 75 ps at TT, 66 ps at FF). A top that drives the slices' clock pins
+  its clock pin, the worst that top run 25's extracted wires gave (69 ps at
+  SS, 56 ps at TT, 50 ps at FF). A top that drives the slices' clock pins
   with a slower edge gets clock tree paths that are short by the
-  difference.
+  difference (about 0.1 ps for each ps of slew at SS).
+- On the slice's views, the driver of a slice's clock pin sees the pin's
+  whole capacitance (22.8 fF) at the pin, while most of it lies behind the
+  slice's clock wire. The top's BUFx16f for a pair of slices then read
+  8.2 ps slower at SS than with the slices' netlists and parasitics (top
+  run 25), so paths into a slice read their capture clock that much late:
+  hold there is judged pessimistically and setup optimistically by the
+  same amount. Flat timing (``make checks-flat-timing``) gives the
+  difference for the whole block.
 - Each level has 25 dummy loads of the clock tree whose outputs have no net,
   so they have no parasitics in the SPEF.
 - Both levels' power, IR drop, timing after routing and DRC and LVS results
-  are signed off on slice run 16 and top run 23 with the arrays' Liberty
+  are signed off on slice run 19 and top run 28 (release 1.1; slice run 16
+  and top run 23 in release 1.0) with the arrays' Liberty
   views as they are, so the array estimates above carry into them.
 - The slice's abstract blocks M1 to M6 over its whole outline. Above the slices
   the top uses M7 for the load-return lane and the supply straps only.

@@ -837,7 +837,8 @@ both figures as ``max_transition`` on the input pins, and the top is
 repaired and signed off against them. The data and
 control figure lies 22% under the 320 ps slew limit, so that the top's
 broadcast nets from the west column keep a margin, and the clock figure
-covers the 73 to 84 ps that the top's tree delivered at SS.
+covers the 63 to 84 ps that the top's trees delivered at SS (top runs 17
+and 25).
 
 The top's own port budgets are listed in *Moundel-RF integration notes*,
 section 6.

@@ -132,6 +132,9 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 23   RTL       302.29 x 23.22  final, GDS        +64.5   0.0     +0.3     0, 13.9% M7 usage        0    1586.1    332.3 x 219.2  2m     *Closure, round four*
 24   RTL       302.29 x 23.22  final, GDS        +82.5   0.0     +7.3     \-                       \-   \-        332.3 x 219.2  23m    *Power recovery, release 1.1*
 25   RTL       302.29 x 23.22  final, GDS        +75.6   0.0     +13.8    \-                       1    1624.8    332.3 x 219.2  22m    *Power recovery, release 1.1*
+26   RTL       302.29 x 23.22  final, GDS        +75.4   0.0     +4.7     \-                       0    1582.8    332.3 x 219.2  25m    *Power recovery, release 1.1*
+27   RTL       302.29 x 23.22  final, GDS        +79.0   0.0     +3.7     \-                       \-   \-        332.3 x 219.2  19m    *Power recovery, release 1.1*
+28   RTL       302.29 x 23.22  final, GDS        +69.7   0.0     +11.7    \-                       0    1601.0    332.3 x 219.2  23m    *Power recovery, release 1.1*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -198,7 +201,15 @@ setup and hold swaps, no ``5_3_eco``). Run 24 was built by ``make
 moundel_rf-final`` on slice run 19's first views, and its figures are the
 swap stage's own on the routed wires (its sign-off run was not run). Run 25
 is the top that ``make signoff`` built at ``0a90578`` on slice run 19's
-final views; its figures are those of its whole sign-off run.
+final views; its figures are those of its whole sign-off run. Runs 26 to 28
+add the broadcast feeds, the clock port's default rule, the scan ports'
+buffer rows and the SDC read again on the parasitics; each was built by
+``make moundel_rf-final`` on slice run 19's final views (run 27 from global
+routing, runs 26 and 28 from the floorplan). Run 26's figures are those of
+a whole sign-off run on a copy of its database, run 27's those of a timing
+run (its routing was not judged). Run 28 is release 1.1's top, reused by
+``make signoff`` at ``1bd0ae3``, and its figures are those of that sign-off
+run.
 
 3 Not run
 =========

@@ -247,7 +247,7 @@ repair buffers (``broadcast93_north/A`` 363.1 ps). A trial that put a BUFx8
 at each feed's source left 10 such pins, the worst 396.9 ps, since repair at
 global routing then buffered the feeds anew; it was not kept. Giving each
 feed a planned driver of its own at the middle of the two, sized on the
-global routes, is the next step, and was not tried.
+global routes, was the next step; section 8 gives what was done instead.
 
 6 Release 1.0's findings
 ========================
@@ -299,8 +299,8 @@ chain runs from the free-running tree into a gated branch. A repair with an
 (+5.2 ps) leaves no room for a smaller margin, and the port budgets give
 0 ps, so neither was taken.
 
-7 Sign-off
-==========
+7 Sign-off at 0a90578 (slice run 19, top run 25)
+=================================================
 
 ``make signoff`` ran from a clean checkout of commit ``0a90578`` (with
 ``SIGNOFF_RECORD=1``) in the build folder that held slice run 19 with the
@@ -383,19 +383,176 @@ all). ``make signoff`` ended::
 ``runs/signoff.csv``, which this run renewed in its own checkout, was not
 committed: it keeps release 1.0's figures until a release run renews it.
 
-8 Still open
-============
+8 Closing the top (top runs 26 to 28)
+=====================================
 
-- The top's slew on the nets that feed the broadcast drivers (19 pins, the
-  worst 383.8 ps): a planned driver for each feed at the middle of its two
-  drivers, sized on the global routes, was not tried.
-- One router marker (M4 spacing) at ``g_slice[4]``'s west pins, not read.
-- The hand-off read-back of the top view's clock latency (5.6 to 8.5 ps
-  from flat at SS): the slice's views take the clock pin's slew of top run
-  17, which the new branch no longer delivers.
-- ``signoff run --release`` and the release commit wait for SIGNOFF PASS at
-  both levels; release 1.1 is not signed off.
+Top runs 26 to 28 were built by ``make moundel_rf-final`` on slice run 19's
+final views, written again with the clock pin slew below. Each change comes
+from a reading of the run before it.
+
+Broadcast feeds (top run 26). On top run 25's database the feed of
+``broadcast83_south`` and ``broadcast83_north`` (``read_select[13]``) was
+driven by ``_08130_``, an AO21x1 in SLVT, over 125 um of wire: from
+(44, 114) um west along M4 to the stack, then on M7 to both drivers, with a
+BUFx2 that timing-driven placement had put beside the far driver. Sign-off's
+extraction gives the net 32.8 fF and 2.34 kOhm; the global routes read
+240 ps at ``broadcast83_south/A``, under the 256 ps that ``repair_design``
+aims at, and the routed wires 384 ps. So each pair of drivers now has a feed
+buffer (``broadcastN_feed``, BUFx4f) that the source drives with its other
+loads. Global placement places it between the source and the pair; its
+output net is held ``dont_touch`` there, since the buffer removal of
+timing-driven placement took the feeds out in the first trial. The repair
+and global-route stages size the drivers first and the feeds after them, to
+150 and 180 ps at their loads: all 414 stayed BUFx4f, the worst load pin
+163.5 ps on the global routes. Top run 26's swap stage read no pin over the
+slew limit, and its sign-off run (``signoff run`` on a copy of its database,
+all checks) passed routing and electrical, so both rows of
+``signoff/pending`` were removed. It read 107.61 mW, setup +75.4 ps at SS,
+a static drop of 1.473%, no router marker and no DRC marker, but hold at FF
++4.7 ps, under the release's +5 ps, on ``rs_data[332]`` into
+``g_slice[1].u_slice/wr_data[44]``, where the flow's swap stage had read
++11.5 ps.
+
+Clock port rule (top run 27). The router's one marker in top run 26 was
+double spacing between ``ring_clk`` and ``ring_update``, whose pins stand
+one M6 track apart on the west edge: the tree had given its root rule to
+the net from the ``ring_clk`` port to its first buffer. That net now takes
+the default rule before global routing; top run 27's router ended with no
+marker. (Sign-off holds nets with a non-default rule to the LEF's spacing,
+so the marker had not failed it.)
+
+Reference register (top run 28). A timing-only sign-off run of top run 27
+read hold +3.7 ps at FF at ``lk_index[15]``, where the flow read +10.6 ps.
+The same path timed in ``openroad`` on the same database gave 15.6 ps with
+the SDC read before the parasitics, as every stage of the top read it, and
+3.7 ps with the SDC read after them, on the flow's extraction and on
+sign-off's alike. ``at_mean_arrival`` picks the register nearest the mean
+clock arrival on the parasitics loaded when the SDC is read: before them it
+named ``u_bist.address[0]`` (273.2 ps at FF), after them
+``u_read.stage3_valid[0]`` (261.3 ps), which is sign-off's. The tree repair,
+global routing, swap and final stages now read the SDC again once their
+parasitics are in (review row C20).
+
+Scan ports (top run 28). Top run 27's swap stage left one pin over the
+limit, ``wire1940/A`` at 364.9 ps at SS: ``scan_in[28]`` enters at the
+south end of the west edge with the other scan pins, and its port buffer,
+taken out by timing-driven placement, had given way to a repair buffer
+beside slice 7, 140 um away. The scan ports of slices 4 to 7 reach 90 to
+159 um (``scan_out[28]`` read 260.1 ps). Each scan port whose far end lies
+over 50 um away now gets a row of BUFx4f, one for each 50 um, the nearest
+beside its pin: 83 buffers on 32 ports.
+
+Top run 28 (23 minutes on ten threads from the floorplan) read on the
+flow's extraction::
+
+  swap: 0 pins over their slew limit on the routed wires
+  swap: after slew: slow setup +43.4 ps, hold +21.5 ps
+  swap: after slew: fast setup +345.8 ps, hold +9.8 ps
+  swap: 18 cells swapped for setup
+  swap: after setup and hold: slow setup +69.7 ps, hold +21.5 ps
+  swap: 0 pins over their slew limit at the end
+
+The setup margin before the swaps fell from top run 27's +79.0 ps, since
+the input budgets now count from the earlier reference register; the swap
+stage took it back to its 66 ps margin. The tree repair inserted 1,134 hold
+buffers and global routing 62 more.
+
+The slices' clock pins, read on top run 25's sign-off extraction, take 63.1
+to 68.6 ps at SS, 48.9 to 55.6 ps at TT and 42.2 to 49.6 ps at FF from the
+branch of one BUFx16f a pair; the slice views now take the worst of each
+(69, 56 and 50 ps, in place of top run 17's 84, 75 and 66 ps), which moved
+the slow view's clock tree paths by 1.4 ps. The hand-off read-back's miss
+(the top view 5.6 to 8.5 ps over flat at SS) had another cause: on the
+slices' views the pair's BUFx16f sees each slice's whole clock pin
+capacitance at the pin and took 66.5 ps at SS, where with the slices'
+netlists and parasitics most of that capacitance lies behind the clock
+wire's resistance and the buffer took 58.3 ps. The top's view now takes its
+clock tree paths from the flat arrivals of both levels, one session a
+corner (``flow/handoff/clock_arrivals.tcl``, review row C19); on top run
+25's files it gave 382.397 ps, the read-back's own flat figure.
+
+9 Sign-off of release 1.1 (slice run 19, top run 28)
+====================================================
+
+``make signoff`` ran from a clean checkout of commit ``1bd0ae3`` (with
+``SIGNOFF_RECORD=1``, ``SIGNOFF_JOBS=8``, ``SIGNOFF_SIDE_JOBS=4``) in the
+build folder that held slice run 19 and top run 28, which it reused. It took
+43 minutes and ended::
+
+  pass  build_rf_slice  (4 s)
+  pass  build_moundel_rf  (3 s)
+  pass  signoff_rf_slice  (784 s)
+  pass  handoff  (8 s)
+  pass  checks_netlists  (447 s)
+  pass  checks_flat_timing  (416 s)
+  pass  checks_targets  (37 s)
+  SIGNOFF PASS rf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS moundel_rf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  signoff: 8 passed, 0 failed
+
+The lock and the record are not applicable in a checkout outside the
+project's own folder. (A first attempt at ``a2d6ba5`` stopped at the
+hand-off step, since ``clock_arrivals.tcl`` named a variable that the shared
+setup no longer set; ``1bd0ae3`` fixes that line and nothing else.)
+
+Slice run 19's sign-off run gave the figures of section 7 again: 12.073 mW,
+setup +52.6 ps at SS, hold +8.1 ps at FF, a static drop of 0.577%. Top run
+28's::
+
+  power_mw=107.65 setup_slack_ns=0.069731 hold_slack_ns=0.011674 cell_area_um2=1601
+  ir_drop_pct 1.467 (VDD 1.33%, VSS 1.47%), router_violations 0, drc_violations 0
+  clock_slew_ps 28.6 (TT), port_skew_ns 0.0321 (SS)
+
+The top's own cells draw 11.06 mW of the 107.65 mW (11.15 mW in top run 25,
+10.78 mW in release 1.0); the classes were not split again for this run.
+Its slowest pin is
+``place2401/A`` at 301.9 ps at SS, on the repair chain that carries
+``t2_index`` bits along the middle channel to the feeds of the east-side
+broadcasts; four more pins on such chains lie over 250 ps (``place2421/A``
+278.6 ps, ``place2430/A`` 267.7 ps, ``broadcast125_feed/A`` 257.1 ps,
+``place2411/A`` 255.6 ps), read in ``openroad`` on top run 28's database
+and sign-off's SS parasitics. No pin of the west column's broadcasts, and no
+slice input pin, is over 250 ps; the swap stage swapped no cell for slew.
+
+The project's checks:
+
+- Hand-off read-back: the top view's clock latency at SS equals the flat
+  arrivals (``clk`` rising 381.1 to 508.1 ps, falling 397.5 to 523.9 ps);
+  131 items passed, none failed.
+- ``slice_inputs`` at the budget: setup +48.3 ps at SS, hold +8.1 ps at FF.
+- Flat timing: func setup +47.5 ps and hold +21.5 ps at SS, setup
+  +334.2 ps and hold +4.8 ps at FF; shift hold +26.2 ps (SS) and +4.8 ps
+  (FF).
+- Targets: SLVT 0% and 13.8%; the slices' registers 6 ps after the top's
+  (limit 62.5 ps); the drop at 1.25 times the peak 0.722% and 1.834%,
+  2.556% in all (limit 3%); the slice's clock insertion 353 ps on average.
+- Scan chains flush (4 slice and 36 top chains), no control output unknown
+  after reset, and the gate activity of the workload passed.
+
+``signoff run --release`` in the project's folder on the same build, with
+the figures that this run recorded in ``runs/signoff.csv``, ended::
+
+  SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS moundel_rf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+10 Still open
+=============
+
+- The top's slowest pin reads 301.9 ps against 320 ps (5.7% under), on the
+  repair chain of ``t2_index`` along the middle channel to the east-side
+  feeds; the global routes read those chains under ``repair_design``'s
+  256 ps. The 10% margin that review row C14 asked of the west column's
+  broadcasts holds there, not on these chains. A wire-length bound at the
+  top's repair, as the slice has (80 um), was not tried.
 - Review row C12: the east end is balanced on the tree's estimate only.
-- ``duplicates`` lists the path search that ``swap_setup`` and
-  ``swap_hold`` share in ``flow/common/swap.tcl`` (seven lines), left as
-  it is.
+- Review row C19: the hand-off read-back of the top view's clock latency
+  now compares the view with the same flat arrivals that wrote it, so it
+  checks the writing of the view, not the method.
+- The slice's ECO reads its SDC before its extracted wires (review row
+  C20); its sign-off hold (+8.1 ps) matched the ECO's own figure, and it was
+  not changed.
+- ``duplicates`` lists the flat arrivals of ``flow/handoff/clock_arrivals.tcl``
+  against those of the read-back's ``handoff_latency.tcl`` (ten lines of
+  the same shape), kept apart since the check judges the flow's output; the
+  path search that ``swap_setup`` and ``swap_hold`` share in
+  ``flow/common/swap.tcl`` (seven lines) is left as it is.
