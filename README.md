@@ -15,13 +15,13 @@ The specification is in `doc/`:
 
 ### Release 1.1
 
-Release 1.1 is signed off at both levels, and was made by the commit whose message names it, which follows commit `1bd0ae3`. It takes the block's power down at the same function, period, workload and outline, and closes what release 1.0 left open. Its goals, at most 12.4 mW a slice and 110 mW for the top with its eight slices at sign-off's power corner (TT), stand in the sign-off configurations. `make signoff` ran from a clean checkout of commit `1bd0ae3` (slice run 19, top run 28, in the build folder that held them, which it reused) with `SIGNOFF_RECORD=1`, and ended with all eight of its steps passing in 43 minutes:
+Release 1.1 is signed off at both levels, and was made by commit `c18b40b`, whose message names it. `make signoff` at `c18b40b` builds it from the committed files; for release 1.1 it has not been run from an empty build folder (the run below reused the stages that its build folder held, as their content hashes allowed). It takes the block's power down at the same function, period, workload and outline, and closes what release 1.0 left open. Its goals, at most 12.4 mW a slice and 110 mW for the top with its eight slices at sign-off's power corner (TT), stand in the sign-off configurations. `make signoff` ran from a clean checkout of commit `1bd0ae3` (slice run 19, top run 28, in the build folder that held them, which it reused) with `SIGNOFF_RECORD=1`, and ended with all eight of its steps passing in 43 minutes:
 
     SIGNOFF PASS rf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS moundel_rf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     signoff: 8 passed, 0 failed
 
-`signoff/pending` is empty. `signoff run --release` in the project's folder on the same build, with the figures of `runs/signoff.csv` that this run recorded, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed`. The figures below come from that `make signoff` run; the release commit changes documents, run records, pictures and `runs/signoff.csv` only. The run record *Power recovery, release 1.1* in `runs/` gives the power breakdown by class, each fix with its run, and the sign-off; `runs/index.rst` lists every run.
+`signoff/pending` is empty. `signoff run --release` in the project's folder on the same build, with the figures of `runs/signoff.csv` that this run recorded, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed`. The figures below come from that `make signoff` run; the commits after `1bd0ae3` change documents, run records, pictures and `runs/signoff.csv` only. The run record *Power recovery, release 1.1* in `runs/` gives the power breakdown by class, each fix with its run, and the sign-off; `runs/index.rst` lists every run.
 
 | target | goal or limit | slice run 19 | top run 28 |
 |---|---|---|---|
