@@ -419,3 +419,87 @@ names the run that covers it, and *Moundel-RF runs* keeps the records.
        BUFx4f between them, one for each 50 um, the nearest beside the pin
        (83 buffers on 32 ports, ``flow/moundel_rf/scan_chains.tcl``).
      - the top's sign-off slew check, top run 28
+
+ECO 1 review
+============
+
+ECO 1's function (interface, section 10.1) and plan (specification, section
+12) were reviewed before the RTL patch was written, by working the cases of a
+fault seen only in the checkerboard pass, two arrays failing at one compare,
+aborts at, before and after the first failing compare, core and ring resets in
+mid-run, snapshots during a handshake and at the capture edge, the operation
+map, and the physical plan through the frozen RTL and flow. The capture's
+timing held in every case worked, and a simulation of the controller matched
+the operation map for all 1,280 operations. The following table keeps the
+faults that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The integration notes still gave a 37-bit ring. A driver shifting 37
+       bits into the 53-bit ring loads bits 40:37 of the last status as its
+       controls: after a clean run BIST never starts and the poll waits
+       forever, and after a capture of array 6 the write that should clear
+       ``bist_run`` sets it and ``ecc_inject`` = 3.
+     - high
+     - The integration notes give 53 bits, bits 52:37 and a 58-cycle poll,
+       and say that a 37-bit driver loads wrong controls. The testbench and
+       model take the ring's length from ``RING_BITS``.
+     - ``bist``, ``ring`` and ``bist_first`` through the 53-bit ring
+   * - E2
+     - The plan did not say that the snapshot which raises ``bist_run`` masks
+       the capture. The capture is cleared only at *e* + 2, so that snapshot
+       would show the previous run's capture beside a zero ``bist_fail``.
+     - medium
+     - Bits 48:33 of the snapshot are masked like ``bist_done`` and
+       ``bist_fail`` in the load that raises ``bist_run`` (specification,
+       sections 2.7 and 12.1).
+     - ``bist_first`` (a poll right after a start that follows a failing
+       run)
+   * - E3
+     - The plan removed and put back all fill, which the frozen placement
+       check counts as start cells moved, and placed repair buffers after
+       fill had taken every free site. Chains 32 to 34 end by the scan pins,
+       far from the ring, so a group at a chain's end adds hops of 50 to
+       110 um, which the top's own flow buffers beyond 40 um.
+     - medium
+     - Fill is taken out only in a window around the BIST controller, the
+       ring and the ring control, and put back there after repair. Each
+       group of new flops joins its chain after the chain's flop nearest to
+       it, inside the window, so no new hop crosses the block.
+     - the ECO stage's placement check, sign-off's frozen and slew checks
+   * - E4
+     - About 62 new ``clk`` flops on the nearest leaves would raise those
+       leaves' loads two- to fourfold and clock every start flop on them
+       later, against release 1.1's flat hold margin of +4.8 ps at FF.
+     - medium
+     - The new flops of each clock get leaf buffers of their own, at most 16
+       flops each, of the nearest start leaf's master and driven from that
+       leaf's input net, so no start leaf takes more load.
+     - sign-off's hold check at FF and the flat timing check on the ECO'd
+       top
+   * - E5
+     - The routed top database holds no M7 obstructions over the slices and
+       no global-routing layer setting, so a rerouted ``bist_fail`` net from
+       an east slice could take M7 over a slice.
+     - medium
+     - The ECO stage sets the top's global-routing layers and obstructions
+       before its incremental routing and removes the obstructions after
+       detailed routing.
+     - the ECO stage's routing, sign-off's routing check
+   * - E6
+     - The operation map stood in the specification only, the interface gave
+       the checkerboard as *j* xor *a* for every bit *j*, and the array edge
+       *X* + 2, which a bench needs to arm a fault for the checkerboard pass
+       alone, was not in the interface.
+     - low
+     - The map, the stuck-bit rule and *X* + 2 are in the interface (section
+       10), whose checkerboard reads *j*\ [0] xor *a*\ [0].
+     - ``bist_first`` (faults in each background)

@@ -232,27 +232,30 @@ the slice's final netlist at the budget.
 7 Control ring
 ==============
 
-The ring is a 37-bit shift register on ``ring_clk``, with the controls in bits
-3:0 and the status in bits 36:4 (interface, section 8.1). A shift moves the
-register one place toward bit 0, takes ``ring_in`` into bit 36 and shows bit 0
+The ring is a 53-bit shift register on ``ring_clk``, with the controls in bits
+3:0 and the status in bits 52:4 (interface, section 8.1). A shift moves the
+register one place toward bit 0, takes ``ring_in`` into bit 52 and shows bit 0
 on ``ring_out``, so a word is shifted in with its bit 0 first and read out in
-the same order.
+the same order. Release 1.1 has a 37-bit ring with the same fields in bits
+36:0, and ECO 1 (release 1.2) adds the BIST first-fail capture in bits 52:37.
+A driver written for 37 bits loads the wrong controls into the 53-bit ring,
+since bits 3:0 then take bits 40:37 of the last status.
 
 7.1 Writing controls and reading status
 ---------------------------------------
 
 A control word is written and the status read back as follows.
 
-#. Shift 37 bits in with ``ring_shift`` high, the controls in bits 3:0.
+#. Shift 53 bits in with ``ring_shift`` high, the controls in bits 3:0.
 #. Hold ``ring_update`` high for one ring cycle, *u*. The ring loads its
    controls at edge *U* = *u* + 1, and the core takes them a few ``clk``
    cycles later.
 #. Wait until ring cycle *U* + 4, by which the status has been captured into
-   bits 36:4.
-#. Shift 37 bits out, and shift the next word in at the same time.
+   bits 52:4.
+#. Shift 53 bits out, and shift the next word in at the same time.
 
 An update always captures the status, so a poll is an update whose bits 3:0
-repeat the current controls. A poll takes 42 ring cycles (0.42 us) when each
+repeat the current controls. A poll takes 58 ring cycles (0.58 us) when each
 readout also shifts in the next word. An update in ring cycle *U* or *U* + 1,
 while the previous handshake is still pending, is held and loaded by a second
 handshake whose status is captured at *U* + 6, so the readout must then wait
@@ -264,16 +267,19 @@ until ring cycle *U* + 7.
 BIST of the 16 checkpoint arrays is started and polled as follows.
 
 #. Write the controls with ``bist_run`` (bit 0) set. That update clears
-   ``bist_done`` in the ring, and its status shows ``bist_done`` and
-   ``bist_fail`` as zero.
+   ``bist_done`` in the ring, and its status shows ``bist_done``,
+   ``bist_fail`` and the first-fail capture as zero.
 #. Poll with updates that keep bit 0 set. An update with bit 0 clear aborts the
    run.
 #. When ``bist_done`` (bit 4) reads 1, read ``bist_fail`` (bits 20:5). Bit
-   2\ *k* + *h* of the field belongs to slice *k*, thread *h*.
+   2\ *k* + *h* of the field belongs to slice *k*, thread *h*. When
+   ``bist_first_valid`` (bit 37) is 1, bits 41:38 give the array of the first
+   failing compare and bits 52:42 the operation, from which the background,
+   March element and row follow (interface, section 10.1).
 #. Write the controls with ``bist_run`` clear.
 
 The run ends 1,285 ``clk`` cycles after the core loads ``bist_run``, about
-1.6 us at 800 MHz, or about four polls. While ``bist_run`` is high, completions
+1.6 us at 800 MHz, or about three polls. While ``bist_run`` is high, completions
 and recovery requests are ignored, and the other ports work as usual. After any
 run, every checkpoint row is unknown until it is written again.
 

@@ -244,10 +244,12 @@ returned.
 8.1 Shift register
 ------------------
 
-The ring is a 37-bit shift register on ``ring_clk``. With ``ring_shift`` high
+The ring is a 53-bit shift register on ``ring_clk``. With ``ring_shift`` high
 in a ring cycle, the register moves one place toward bit 0 at the next edge,
-bit 36 takes ``ring_in``, and ``ring_out`` shows bit 0 (a register output).
-The fields are given in the following table.
+bit 52 takes ``ring_in``, and ``ring_out`` shows bit 0 (a register output).
+The fields are given in the following table. Bits 52:37 are ECO 1's change.
+Release 1.1 has a 37-bit ring, in which bit 36 takes ``ring_in`` and bits 36:0
+are as given here.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +288,20 @@ The fields are given in the following table.
      - ``uncorrectable_count``
      - status
      - rows with an uncorrectable error in the last recovery, saturating at 255
+   * - 37
+     - ``bist_first_valid``
+     - status
+     - a failing compare has been captured since the last BIST start (ECO 1)
+   * - 41:38
+     - ``bist_first_array[3:0]``
+     - status
+     - the array of the first failing compare, numbered as ``bist_fail``;
+       the lowest one when several failed at that compare (ECO 1)
+   * - 52:42
+     - ``bist_first_operation[10:0]``
+     - status
+     - the index, 0 to 1,279, of the operation whose read failed first
+       (section 10) (ECO 1)
 
 The controls take no effect at the ports beyond the ones stated: the clock-gate
 override changes no output.
@@ -305,10 +321,10 @@ The controls cross to ``clk`` together through a request and acknowledge
 handshake. The ring toggles its request at edge *U*. With *C*\ :sub:`1` the
 first ``clk`` edge after *U*, the core loads its copy of every control at edge
 *C*\ :sub:`1` + 2, takes a snapshot of the status at the same edge, and toggles
-its acknowledge. The ring captures the snapshot into bits 36:4 at the third
+its acknowledge. The ring captures the snapshot into bits 52:4 at the third
 ``ring_clk`` edge after the acknowledge toggles, which is edge *U* + 3 with the
 clocks at their nominal rates. A shift must not be started before ring cycle
-*U* + 4, since the capture overwrites bits 36:4.
+*U* + 4, since the capture overwrites bits 52:4.
 
 An update that arrives while a handshake is in progress does not disturb it.
 Its controls are held, and its handshake toggles the request at the ring edge
@@ -317,24 +333,25 @@ clocks at their nominal rates. With *C*\ :sub:`2` the first ``clk`` edge after
 that ring edge, the core loads the held controls at edge *C*\ :sub:`2` + 2,
 and the ring captures that handshake's status three ring edges after the first
 capture (*U* + 6). A shift must then not be started before ring cycle
-*U* + 7, since bits 36:4 hold the first handshake's status until the second
+*U* + 7, since bits 52:4 hold the first handshake's status until the second
 capture. When several updates arrive during one handshake, only the last is
 held, and it always takes effect.
 
 A shift between two updates inside one handshake is allowed. The capture writes
-bits 36:4 only, so the second update loads bits 3:0 as they stand at its own
+bits 52:4 only, so the second update loads bits 3:0 as they stand at its own
 edge, and those controls reach the core.
 
 A shift or an update that is sampled at the capture edge is resolved as
 follows. With a shift, bits 3:0 take bits 4:1 of the register as before, bits
-36:4 take the snapshot, and the bit on ``ring_in`` is lost. With an update, no
+52:4 take the snapshot, and the bit on ``ring_in`` is lost. With an update, no
 handshake is pending at that edge, so the update is loaded at once and starts
-its own handshake, the capture writes bits 36:4, and an update that raises
+its own handshake, the capture writes bits 52:4, and an update that raises
 ``bist_run`` clears bit 4 after the capture.
 
 When a request changes the core's ``bist_run`` from 0 to 1 at edge *e*, the
-snapshot taken at that edge reports ``bist_done`` and ``bist_fail`` as zero.
-The controller clears ``bist_done`` at edge *e* + 1 and the slices clear
+snapshot taken at that edge reports ``bist_done``, ``bist_fail`` and the
+first-fail capture (bits 52:37) as zero. The controller clears ``bist_done``
+at edge *e* + 1, the capture is cleared at edge *e* + 2, and the slices clear
 ``bist_fail`` at edge *e* + 3, before any later snapshot can be taken, so no
 snapshot shows an earlier run's result as the new run's.
 
@@ -386,7 +403,8 @@ until a request presented in cycle *m* + 2 or later reaches it. Requests
 presented in cycle *m* + 2 or later are accepted. The file's contents of results
 that were written, the checkpoint arrays and the ring's registers keep their
 contents. The ready bits, the recovery windows, the BIST controller and its
-status (``bist_done``, ``bist_fail``, both counts) are cleared.
+status (``bist_done``, ``bist_fail``, the first-fail capture, both counts) are
+cleared.
 
 While the core is in reset its controls are at their defaults (all zero). The
 core reports its reset state to the ring through a register that stays low from
@@ -417,7 +435,8 @@ stays clear to the third ring edge after it rises. ``ring_shift``
 and ``ring_update`` are ignored in those cycles and ``ring_out`` is low. At the
 first ring edge out of reset the ring issues a request that carries the default
 controls, so the core loads them as in section 8.2. A BIST run then aborts.
-Traffic on the core ports is not affected.
+Traffic on the core ports is not affected. The core's status, ``bist_done``,
+``bist_fail`` and the first-fail capture included, is not cleared.
 
 A ring reset never changes the control register while a handshake is open.
 It queues the defaults, and they replace the control register, and reach the
@@ -435,7 +454,8 @@ before the defaults arrive.
 
 BIST runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) once with a solid
 background and once with a checkerboard, in which bit *j* of row *a* is
-*j* xor *a*, on all 16 arrays in parallel, 1,280 array operations in all.
+*j*\ [0] xor *a*\ [0], on all 16 arrays in parallel, 1,280 array operations in
+all. An operation registered at edge *X* acts on the arrays at edge *X* + 2.
 
 The controller starts when the core's ``bist_run`` rises at edge *e*. Its first
 array access follows the array writes of every completion accepted before *e*
@@ -457,6 +477,81 @@ the rising request's own snapshot already reports it as zero (section 8.2).
 While the core's ``bist_run`` is high, BIST owns the arrays, and completions and
 recovery requests are ignored. After a run, complete or aborted, every row of
 the checkpoint is unknown until it is written again.
+
+10.1 First-fail capture
+-----------------------
+
+ECO 1 adds a capture of the first failing compare of a run to the status
+(bits 52:37 of the ring). The operations of a run are numbered 0 to 1,279 in
+the order in which the controller registers them, operation *i* of an
+uninterrupted run at edge *e* + 2 + *i*. Its background, March element, row
+and whether it reads follow from *i* as given below. The fail bit of a read
+registered at edge *X* is set at edge *X* + 3, so a snapshot taken at edge
+*X* + 4 or later shows it.
+
+The operations of a background are numbered *j* = 0 to 639, and operation *i*
+of the run is operation *j* = *i* mod 640 of background *i* div 640 (0 is the
+solid background, 1 the checkerboard). The following table gives each
+element's operations. A read expects the element's read value *v* in every
+bit with the solid background, and *v* xor *b*\ [0] xor *r*\ [0] in bit *b*
+of row *r* with the checkerboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 44
+
+   * - *j*
+     - element
+     - row *r*
+     - operation
+   * - 0 to 63
+     - ⇕w0
+     - *j*
+     - write 0
+   * - 64 to 191
+     - ⇑r0w1
+     - (*j* − 64) div 2
+     - read 0 at even *j*, write 1 at odd *j*
+   * - 192 to 319
+     - ⇑r1w0
+     - (*j* − 192) div 2
+     - read 1 at even *j*, write 0 at odd *j*
+   * - 320 to 447
+     - ⇓r0w1
+     - 63 − (*j* − 320) div 2
+     - read 0 at even *j*, write 1 at odd *j*
+   * - 448 to 575
+     - ⇓r1w0
+     - 63 − (*j* − 448) div 2
+     - read 1 at even *j*, write 0 at odd *j*
+   * - 576 to 639
+     - ⇕r0
+     - *j* − 576
+     - read 0
+
+A bit of row *r* that always reads 1 first fails at the read of ⇑r0w1 in the
+solid background, operation 64 + 2\ *r*. One that always reads 0 first fails
+at the read of ⇑r1w0, operation 192 + 2\ *r*.
+
+The capture holds ``bist_first_valid``, ``bist_first_array`` and
+``bist_first_operation``. When the first failing compare of the current run
+sets one or more ``bist_fail`` bits at edge *X* + 3, the capture takes
+valid = 1, the lowest array number among those bits, and the index of the
+operation registered at edge *X*, at edge *X* + 4. A snapshot taken at edge
+*X* + 4 takes the capture as it is registered at that edge, so every snapshot
+that shows a fail bit of the run also shows the capture. Later failing
+compares, of the same or other arrays, change ``bist_fail`` only. Without a
+failing compare the capture reads zero, valid included.
+
+The capture is cleared by the rise of the core's ``bist_run`` (the rising
+request's own snapshot reports it as zero, and it is cleared at edge
+*e* + 2) and by a core reset. It holds its value through the end of a run,
+through an abort and through a ring reset. When the core's ``bist_run``
+falls at edge *f*, the operations registered at edge *f* and earlier are
+still compared, and a failing compare of one of them is captured when no
+earlier one was. The count of
+operations stops with the controller, so after an abort the indices of the
+operations that were registered are as in an uninterrupted run.
 
 11 Scan
 =======

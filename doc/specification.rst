@@ -280,6 +280,27 @@ the edge at which the core's ``bist_run`` rose, so the first array access is at
 *e* + 1281, and its compare is registered at *e* + 1284. ``bist_done`` is set
 one edge later, at *e* + 1285.
 
+2.7 BIST first-fail capture (ECO 1)
+-----------------------------------
+
+ECO 1 adds a capture of the first failing compare to the top, with no change
+to the slices or the ports. Its registers sit in ``rf_bist_capture`` beside the
+controller. A copy of the 16 ``bist_fail`` bits, taken every edge, marks the
+bits that rose at the last edge. An 11-bit count of operations follows the
+controller's ``bist_active`` three edges late, so that when a fail bit rises
+the count holds the index of the operation whose compare set it. At the first
+rise of a run the capture takes valid, the lowest risen array and the count.
+``bist_clear`` clears the count and the capture at edge *e* + 2, and the core
+reset clears them too. The ring's snapshot takes the capture's next value, so
+a snapshot shows it together with the fail bits that it describes. The core's
+status snapshot grows from 33 to 49 bits, and the ring from 37 to 53 bits. The
+load that raises ``bist_run`` masks the capture to zero in its snapshot, as it
+masks ``bist_done`` and ``bist_fail``, since the capture is cleared only at
+edge *e* + 2.
+
+The operation map, which gives each operation's background, March element,
+row and expected value, is in section 10.1 of the interface document.
+
 3 Control ring and clock-domain crossings
 =========================================
 
@@ -1004,3 +1025,99 @@ outline, SLVT share, the tracks that the grid takes, clock insertion across the
 levels and the drop of both levels at 1.25 times the peak power). ``make
 checks`` runs them on the final netlists and the whole sign-off runs, and
 ``make checks-cases`` shows each failing on a bad input.
+
+12 ECO 1
+========
+
+Release 1.2 adds the BIST first-fail capture (section 2.7) to the top as a
+functional ECO on release 1.1's routed top database. The slices, every port,
+the frozen RTL, testbench, model, constraints and both levels' flow scripts
+stay as release 1.1 has them, so ``make`` still rebuilds release 1.1's
+databases, and the ECO is a stage of its own on the top's final database.
+
+12.1 Patches
+------------
+
+The RTL, model and testbench changes are patches in ``eco/``. ``make
+moundel_rf_eco1-sources`` copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/moundel_rf_eco1/src`` and applies them with ``patch -p1``. The RTL
+patch adds ``rf_bist_capture.sv``, sets ``RING_BITS`` to 53 in
+``moundel_pkg``, gives ``rf_ring_control`` the capture's next value as status,
+widens its snapshot to bits 48:0 with bits 48:33 masked like ``bist_done`` in
+the snapshot that raises ``bist_run``, and instantiates the capture in
+``moundel_rf``. ``rf_ring`` is unchanged in text and grows with
+``RING_BITS``. The design description ``designs/moundel_rf_eco1.json`` names
+the patched copy.
+
+12.2 Netlist change
+-------------------
+
+The patched RTL is synthesized by the top's own synthesis rule, with the same
+settings, into ``build/moundel_rf_eco1/1_synth.v``. The ECO stage reads
+release 1.1's ``final.odb`` and this netlist and matches registers by name,
+with the cell-type suffix that synthesis adds left off. Every register of the
+new netlist that the database lacks, and every register whose RTL changed
+(``u_ring.shift_register[36]``, which now takes bit 37 where it took
+``ring_in``), gets the fan-in cone of its D pin copied from the new netlist.
+A cone stops at register outputs, ports and slice output pins, which are
+found in the database by name. Gates of the database that are left without a
+load are removed, again until none is left. The stage stops with an error when
+a register of the database changes its support (the registers and ports that
+its cone reads) without being listed, or when a cone's input is missing from
+the database. Sign-off's equivalence check compares the result with the
+resynthesized netlist register by register.
+
+12.3 Placement, clock and scan
+------------------------------
+
+Every cell of the start database keeps its place. The fill in a window around
+the BIST controller, the ring and the ring control, 8 um beyond their cells,
+is taken out. The new registers are put at the mean place of their module's
+start cells (the capture's at the BIST controller's), each new gate at the
+mean place of the registers whose cones hold it, and detailed placement
+legalizes them into the window's free sites.
+
+The new loads of each signal that a cone takes from the start design
+(register outputs, ports, slice pins and ``scan_en``) hang on a BUFx4f of
+their own, fed from the copy of that signal in its buffer tree whose driver
+stands nearest to them, broadcasts to the slices passed over. A start net
+then takes one pin more, and no start driver sees the new loads.
+
+The new flops of each clock get leaf buffers of their own, each for at most 16
+flops (the tree's leaf size), split by height. A leaf buffer takes the master
+of the nearest ungated start leaf and is driven from that leaf's input net,
+so it stands level with that leaf in the tree and no start leaf takes more
+load. Gated leaves are passed over, since the new flops run every cycle.
+
+The new flops are made as ``SDFH*`` scan flops with ``scan_en`` on their scan
+enable. The ``clk`` flops are split by height into groups of even size for
+the chains among 32 to 34 that pass within 25 um of them, and the
+``ring_clk`` flops form one group for chain 35. A group is threaded nearest
+first from the chain's flop nearest to it, which
+is never a synchronizer's first stage, and joins the chain between that flop
+and its next link. Every group has an even number of flops, so that a chain
+that returned its input uninverted still does.
+
+12.4 Repair and routing
+-----------------------
+
+Slew, capacitance and fanout repair runs on the estimated wires of the new
+nets, with every start net and cell held, so no start cell is resized. A
+repair buffer that stands outside the window takes the fill around it out
+too. The global router's layers and the M7 obstructions over the
+slices are set as in the top's global routing, the wires of every net whose
+pins changed are removed, and the global and detailed routers route those
+nets again with the other wires in place. The obstructions are removed, fill
+goes back into the window, and the top's own final stage writes the final
+database, DEF, netlist and parasitics, from which GDS is made as for the top.
+
+12.5 Sign-off of the ECO
+------------------------
+
+``signoff/moundel_rf_eco1.toml`` includes the top's limits and adds a
+``[frozen]`` table whose start is release 1.1's routed top database. It keeps
+ports, pins, pin order, outline and placement, and lists each removed start
+cell with its reason. Its synthesized netlist for equivalence is the
+resynthesized patched RTL, its crossings are those of the top (the new status
+fields join the snapshot's qualified scheme), and its goal is power at most
+110 mW at the workload. Its levels check reads the slice's release 1.1 run.
