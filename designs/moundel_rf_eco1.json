@@ -1,0 +1,102 @@
+{
+  "top": "moundel_rf",
+  "files": [
+    "build/moundel_rf_eco1/src/rtl/moundel_pkg.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_clock_gate.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_index_decoder.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_read_mux.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_bypass.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_read_port.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_write_stage.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_storage.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_ecc_encoder.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_ecc_decoder.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_array.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_checkpoint.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_slice.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_synchronizer.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_ring.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_ring_control.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_tag_pipeline.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_read_select.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_scoreboard.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_checkpoint_sequencer.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_bist_controller.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_passthrough.sv",
+    "build/moundel_rf_eco1/src/rtl/rf_bist_capture.sv",
+    "build/moundel_rf_eco1/src/rtl/moundel_rf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "moundel_rf_tb",
+    "files": [
+      "build/moundel_rf_eco1/src/tb/tb_fault_pkg.sv",
+      "build/moundel_rf_eco1/src/model/moundel_rf_model.sv",
+      "build/moundel_rf_eco1/src/tb/moundel_rf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=dependent",
+      "+test=partial",
+      "+test=workload",
+      "+test=recovery",
+      "+test=bist",
+      "+test=bist_first",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/moundel_rf_eco1/src/model/moundel_rf_model.sv",
+  "macros": [
+    "fakeram7_64x28",
+    "rf_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/moundel_rf/config.mk",
+    "sdc": [
+      "constraints/moundel_rf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_pairs_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Power-Aware Register Assignment for Multi-Banked Register Files"
+    ]
+  }
+}
