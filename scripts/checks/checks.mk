@@ -2,18 +2,23 @@
 # checks.mk    the project's own checks and their bad cases
 # ============================================================================
 
+# CHECKS_TOP names the top's build folder and sign-off run. A top other than
+# release 1.1's own, such as moundel_rf_eco1, keeps its logs and work apart.
 CHECKS_DIR     := scripts/checks
-CHECKS_LOGS    := build/checks/logs
+CHECKS_TOP     ?= moundel_rf
+CHECKS_WORK    := build/checks$(if $(filter-out moundel_rf,$(CHECKS_TOP)),/$(CHECKS_TOP))
+CHECKS_LOGS    := $(CHECKS_WORK)/logs
 CHECKS_CASES   := tests/cases
 CHECKS_CPUS    ?=
 CHECKS_THREADS ?= 2
-export CHECKS_CPUS CHECKS_THREADS
+export CHECKS_TOP CHECKS_CPUS CHECKS_THREADS
 
 CHECKS_PIN      = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 CHECKS_OPENROAD = $(CHECKS_PIN) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit -python
 CHECKS_PYTHON   = python3
 
 .PHONY: checks checks-targets checks-scan checks-xprop checks-flat-timing checks-slice-inputs checks-gates \
+	checks-eco1 checks-eco1-netlists checks-eco1-flat-timing \
 	checks-cases checks-case-targets checks-case-scan checks-case-xprop checks-case-flat-timing \
 	checks-case-slice-inputs
 
@@ -54,21 +59,59 @@ checks:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# checks on ECO 1's top
+# ----------------------------------------------------------------------------
+
+# checks_on TOP, CHECKS: each check on another top, whatever an earlier one
+# gave, with logs under build/checks/TOP
+checks_on = status=0; \
+	for check in $(2); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_TOP=$(1) checks-$$check || status=1; \
+	done; \
+	exit $$status
+
+# The netlist checks can run beside the ECO's sign-off run. Flat timing
+# reads that run's netlist and parasitics, so it has a target of its own.
+checks-eco1-netlists:
+	@$(call checks_on,moundel_rf_eco1,scan xprop gates)
+
+checks-eco1-flat-timing:
+	@$(call checks_on,moundel_rf_eco1,flat-timing)
+
+checks-eco1:
+	@$(call checks_on,moundel_rf_eco1,scan xprop gates flat-timing)
+
+# ----------------------------------------------------------------------------
 # clock gates and port activity in the workload run
 # ----------------------------------------------------------------------------
 
 # The testbench runs unchanged inside tb/gate_activity.sv, which alone probes
 # the design's clock gates, since the sign-off bench must not look inside it.
-GATES_DIR     := build/checks/gates
+GATES_DIR     := $(CHECKS_WORK)/gates
 GATES_BINARY  := $(GATES_DIR)/obj/Vgate_activity_tb
 GATES_SECONDS := 120
 
-$(GATES_BINARY): $(BENCH_SOURCES) tb/gate_activity.sv $(CHECKS_DIR)/checks.mk
+# Another top builds from the patched copies that its design description
+# names, so the list comes from that file.
+ifeq ($(CHECKS_TOP),moundel_rf)
+GATES_SOURCES := $(BENCH_SOURCES) tb/gate_activity.sv
+GATES_DESIGN  :=
+else
+GATES_SOURCES := $(shell CHECKS_TOP=$(CHECKS_TOP) $(CHECKS_PYTHON) $(CHECKS_DIR)/inputs.py)
+GATES_DESIGN  := designs/$(CHECKS_TOP).json
+
+.PHONY: checks-gates-sources
+$(GATES_BINARY): | checks-gates-sources
+checks-gates-sources:
+	@[ -n "$(GATES_SOURCES)" ] || { echo "FAIL gates: no bench sources from $(GATES_DESIGN)"; exit 1; }
+endif
+
+$(GATES_BINARY): $(GATES_SOURCES) $(GATES_DESIGN) $(CHECKS_DIR)/checks.mk
 	@mkdir -p $(GATES_DIR)
 	@$(CHECKS_PIN) verilator --binary --timing -j $(CHECKS_THREADS) \
 	  --top-module gate_activity_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  --Mdir $(GATES_DIR)/obj $(BENCH_SOURCES) tb/gate_activity.sv > $(GATES_DIR)/build.log 2>&1 \
+	  --Mdir $(GATES_DIR)/obj $(GATES_SOURCES) > $(GATES_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(GATES_DIR)/build.log; echo "FAIL gates: build failed, see $(GATES_DIR)/build.log"; exit 1; }
 
 # gates_run NAME, PLUSARGS: one workload run of the gate check, after which

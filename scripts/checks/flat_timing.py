@@ -27,7 +27,7 @@ TIMEOUT_SECONDS = 1800
 def final_inputs():
     """Netlist and parasitics per corner of each level, from its sign-off run."""
     found = {}
-    for level in inputs.LEVELS:
+    for level in inputs.CHECKED:
         run = inputs.signoff_run(level)
         database = f"{inputs.BUILD}/{level}/final.odb"
         netlist = os.path.join(run, "layout", "final.v") if run else None
@@ -49,7 +49,7 @@ def final_inputs():
 def placed_inputs():
     """Netlists of the newest placed databases, without parasitics."""
     netlists = {}
-    for level in inputs.LEVELS:
+    for level in inputs.CHECKED:
         odb = inputs.newest(level, (3, 1))
         if odb is None:
             verdict(f"{level}: placed netlist", False, "no placed database (3_1 or later)")
@@ -71,7 +71,7 @@ def session(label, corner, mode, sdc, design):
                        CHECKS_CORNER=corner, CHECKS_MODE=mode, CHECKS_SDC=sdc,
                        CHECKS_LIBERTY=" ".join(inputs.libraries(corner)),
                        CHECKS_NETLISTS=" ".join(design["netlists"]),
-                       CHECKS_TOP=design["top"], CHECKS_PARTITION=design["partition"],
+                       CHECKS_TOP_MODULE=design["top"], CHECKS_PARTITION=design["partition"],
                        CHECKS_TOP_SPEF=design["spef_top"].get(corner, ""),
                        CHECKS_PARTITION_SPEF=design["spef_partition"].get(corner, ""),
                        CHECKS_REPORT=os.path.join(folder, f"{mode}_{corner}.rpt"))
@@ -120,14 +120,14 @@ def main():
             label = arguments.label
         else:
             final = final_inputs()
-            if len(final) == len(inputs.LEVELS):
-                design["netlists"] = [final["rf_slice"][0], final["moundel_rf"][0]]
+            if len(final) == len(inputs.CHECKED):
+                design["netlists"] = [final["rf_slice"][0], final[inputs.TOP][0]]
                 design["spef_partition"] = final["rf_slice"][1]
-                design["spef_top"] = final["moundel_rf"][1]
+                design["spef_top"] = final[inputs.TOP][1]
                 label = "final"
             else:
                 placed = placed_inputs()
-                design["netlists"] = [placed["rf_slice"], placed["moundel_rf"]] if placed else []
+                design["netlists"] = [placed["rf_slice"], placed[inputs.TOP]] if placed else []
                 label = "placed"
         if design["netlists"]:
             for corner in CORNERS:

@@ -16,7 +16,7 @@ foreach lib $::env(CHECKS_LIBERTY) {
 foreach netlist $::env(CHECKS_NETLISTS) {
     read_verilog $netlist
 }
-link_design $::env(CHECKS_TOP)
+link_design $::env(CHECKS_TOP_MODULE)
 
 # ----------------------------------------------------------------------------
 # parasitics

@@ -11,7 +11,14 @@ import subprocess
 LEVELS = ("rf_slice", "moundel_rf")
 BUILD = os.environ.get("CHECKS_BUILD", "build")
 RUNS = os.environ.get("CHECKS_RUNS", os.path.join(BUILD, "signoff"))
-WORK = os.path.join(BUILD, "checks")
+
+# CHECKS_TOP names the top's build folder and sign-off run. A top other than
+# release 1.1's own, such as an ECO's, keeps its work and logs apart.
+TOP = os.environ.get("CHECKS_TOP", "moundel_rf")
+CHECKED = ("rf_slice", TOP)
+DESIGN = "design.json" if TOP == "moundel_rf" else os.path.join("designs", f"{TOP}.json")
+WORK = os.path.join(BUILD, "checks") if TOP == "moundel_rf" else os.path.join(BUILD, "checks", TOP)
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 LIBRARY = os.path.join(PLATFORM, "lib/NLDM")
 THREADS = os.environ.get("CHECKS_THREADS", "2")
@@ -30,6 +37,32 @@ def verdict(item, ok, detail=""):
 
 def pinned(command):
     return ["taskset", "-c", CPUS] + command if CPUS else command
+
+
+# ----------------------------------------------------------------------------
+# design and bench sources of the top under check
+# ----------------------------------------------------------------------------
+
+def design():
+    """Design description of the top under check."""
+    with open(DESIGN) as handle:
+        return json.load(handle)
+
+
+def source(path):
+    """A file of rtl/, model/ or tb/, or its patched copy where the design names one."""
+    root = os.path.dirname(os.path.dirname(design()["model"]))
+    return os.path.join(root, path) if root else path
+
+
+def bench_sources():
+    """RTL, cell models, testbench and gate probes of the gate check, in compile order."""
+    description = design()
+    bench = description["bench"]["files"]
+    packages = [path for path in bench if path.endswith("_pkg.sv")]
+    return (description["files"] + [source("tb/cells/icg_cells.sv")] + packages
+            + [source("tb/fakeram7_64x28.sv")] + [path for path in bench if path not in packages]
+            + [source("tb/gate_activity.sv")])
 
 
 # ----------------------------------------------------------------------------
@@ -112,3 +145,8 @@ def final_netlist(level):
     if not os.path.isfile(odb):
         return None
     return write_netlist(odb, f"{WORK}/netlists/{level}_final.v")
+
+
+# The gate check's make rule reads the bench sources from here.
+if __name__ == "__main__":
+    print(" ".join(bench_sources()))

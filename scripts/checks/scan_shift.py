@@ -82,7 +82,7 @@ def choose(arguments):
 
     runs = []
     slice_final = inputs.final_netlist("rf_slice")
-    top_final = inputs.final_netlist("moundel_rf")
+    top_final = inputs.final_netlist(inputs.TOP)
     if slice_final:
         runs.append(("rf_slice", "rf_slice", [slice_final]))
     else:
@@ -94,10 +94,10 @@ def choose(arguments):
             print(f"note rf_slice: the placed and stitched {odb} stands in for the final netlist")
             runs.append(("rf_slice_placed", "rf_slice", [placed]))
     if top_final and slice_final:
-        runs.append(("moundel_rf", "moundel_rf", [top_final, slice_final]))
+        runs.append((inputs.TOP, "moundel_rf", [top_final, slice_final]))
     else:
-        verdict("moundel_rf: final netlist", False,
-                "build/moundel_rf/final.odb and build/rf_slice/final.odb are needed, so the top's chains are not flushed")
+        verdict(f"{inputs.TOP}: final netlist", False,
+                f"build/{inputs.TOP}/final.odb and build/rf_slice/final.odb are needed, so the top's chains are not flushed")
     return runs
 
 
@@ -201,7 +201,7 @@ def check(label, top, files, cells_file, cells):
     folder = os.path.join(inputs.WORK, "scan", label)
     os.makedirs(folder, exist_ok=True)
     wrapper(module, os.path.join(folder, "scan_shift_dut.svh"))
-    sequence = simulate([cells_file] + FAKERAM + files, chains, cycles, folder)
+    sequence = simulate([cells_file] + [inputs.source(path) for path in FAKERAM] + files, chains, cycles, folder)
 
     for chain, entry in expected.items():
         if entry is None:

@@ -6,7 +6,6 @@
 # python3 scripts/checks/xprop.py --replace rtl/FILE.sv=tests/cases/FILE.sv --label NAME
 
 import argparse
-import json
 import os
 import re
 import subprocess
@@ -29,23 +28,37 @@ def fault_package(folder):
     array is read only while flip_on is set, which this testbench never does,
     so the copy leaves it unset.
     """
-    with open("tb/tb_fault_pkg.sv") as handle:
+    original = inputs.source("tb/tb_fault_pkg.sv")
+    with open(original) as handle:
         text = handle.read()
     copy, count = re.subn(r"\s*=\s*'\{\s*default\s*:[^}]*\}", "", text)
     if count != 1:
-        raise RuntimeError("tb/tb_fault_pkg.sv: the flip array's default pattern was not found")
+        raise RuntimeError(f"{original}: the flip array's default pattern was not found")
     path = os.path.join(folder, "tb_fault_pkg.sv")
     with open(path, "w") as handle:
         handle.write(copy)
     return path
 
 
-def simulate(label, design, models):
+def ring_bits(design):
+    """Length of the control ring, as the design's package sets it."""
+    packages = [path for path in design if os.path.basename(path) == "moundel_pkg.sv"]
+    if len(packages) != 1:
+        raise RuntimeError(f"{len(packages)} files named moundel_pkg.sv among the design files")
+    with open(packages[0]) as handle:
+        match = re.search(r"localparam\s+int\s+RING_BITS\s*=\s*(\d+)\s*;", handle.read())
+    if not match:
+        raise RuntimeError(f"{packages[0]}: RING_BITS not found")
+    return int(match[1])
+
+
+def simulate(label, design, models, ring):
     folder = os.path.join(inputs.WORK, "xprop", label)
     os.makedirs(folder, exist_ok=True)
     files = [fault_package(folder)] + models + design + [os.path.join(inputs.HERE, "xprop_tb.sv")]
     binary = os.path.join(folder, "xprop.vvp")
-    result = subprocess.run(inputs.pinned(["iverilog", "-g2012", "-s", "xprop_tb", "-o", binary] + files),
+    result = subprocess.run(inputs.pinned(["iverilog", "-g2012", "-s", "xprop_tb", f"-Pxprop_tb.RING_BITS={ring}",
+                                           "-o", binary] + files),
                             capture_output=True, text=True)
     with open(os.path.join(folder, "build.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
@@ -81,8 +94,7 @@ def main():
     parser.add_argument("--label", default="rtl")
     arguments = parser.parse_args()
 
-    with open("design.json") as handle:
-        design = json.load(handle)["files"]
+    design = inputs.design()["files"]
     for entry in arguments.replace:
         original, replacement = entry.split("=", 1)
         if original not in design:
@@ -92,15 +104,17 @@ def main():
         print(f"note {arguments.label}: {replacement} is read in place of {original}")
 
     try:
-        simulate(arguments.label, design, MODELS)
+        ring = ring_bits(design)
+        simulate(arguments.label, design, [inputs.source(path) for path in MODELS], ring)
         if not arguments.replace:
-            top = inputs.final_netlist("moundel_rf")
+            top = inputs.final_netlist(inputs.TOP)
             part = inputs.final_netlist("rf_slice")
             if top and part:
                 cells = scan_shift.cell_models(os.path.join(inputs.WORK, "cells"))
-                simulate("final", [top, part], [cells, "tb/fakeram7_64x28.sv"])
+                simulate("final", [top, part], [cells, inputs.source("tb/fakeram7_64x28.sv")], ring)
             else:
-                print("note final: no final netlist of both levels yet, so only the RTL is simulated")
+                verdict("final: netlists", False,
+                        f"build/{inputs.TOP}/final.odb and build/rf_slice/final.odb are needed, so only the RTL ran")
     except Exception as error:
         verdict("four-state simulation", False, f"{type(error).__name__}: {error}")
 

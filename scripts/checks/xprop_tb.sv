@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module xprop_tb;
+module xprop_tb #(
+  parameter int RING_BITS = 37
+);
 
   localparam int RESET_CYCLES = 40;
   localparam int CHECK_FROM   = 32;
@@ -166,17 +168,17 @@ module xprop_tb;
     ring_in     = data;
   endtask
 
-  // cg_override through the ring: 37 shifts leave bit i of the register
-  // with the i-th bit shifted in, then one update. The shifts start after
-  // the status captures that follow both resets, which would overwrite
-  // bits 36:4. The capture of the update ends at U + 3, and two more shifts
-  // bring the override bit to ring_out.
+  // cg_override through the ring: RING_BITS shifts leave bit i of the
+  // register with the i-th bit shifted in, then one update. The shifts start
+  // after the status captures that follow both resets, which would overwrite
+  // bits RING_BITS-1:4. The capture of the update ends at U + 3, and two more
+  // shifts bring the override bit to ring_out.
   logic ring_done = 1'b0;
 
   initial begin
     @(posedge rst_n);
     repeat (16) @(negedge ring_clk);
-    for (int position = 0; position < 37; position++) begin
+    for (int position = 0; position < RING_BITS; position++) begin
       ring_bit(1'b1, 1'b0, position == 1);
     end
     ring_bit(1'b0, 1'b1, 1'b0);
