@@ -1075,12 +1075,14 @@ the BIST controller, the ring and the ring control, 8 um beyond their cells,
 is taken out. The new registers are put at the mean place of their module's
 start cells (the capture's at the BIST controller's), each new gate at the
 mean place of the registers whose cones hold it, and detailed placement
-legalizes them into the window's free sites.
+legalizes them into the window's free sites, each new cell with a free site on
+either side to leave the router room.
 
 The new loads of each signal that a cone takes from the start design
 (register outputs, ports, slice pins and ``scan_en``) hang on a BUFx4f of
 their own, fed from the copy of that signal in its buffer tree whose driver
-stands nearest to them, broadcasts to the slices passed over. A start net
+stands nearest to them, broadcasts to the slices and the cones' own buffers
+passed over. A start net
 then takes one pin more, and no start driver sees the new loads.
 
 The new flops of each clock get leaf buffers of their own, each for at most 16
@@ -1095,7 +1097,8 @@ the chains among 32 to 34 that pass within 25 um of them, and the
 ``ring_clk`` flops form one group for chain 35. A group is threaded nearest
 first from the chain's flop nearest to it, which
 is never a synchronizer's first stage, and joins the chain between that flop
-and its next link. Every group has an even number of flops, so that a chain
+and its next link, through an HB2xp67 hold cell, since the new leaves run
+later than the start flops beside them. Every group has an even number of flops, so that a chain
 that returned its input uninverted still does.
 
 12.4 Repair and routing
@@ -1105,9 +1108,13 @@ Slew, capacitance and fanout repair runs on the estimated wires of the new
 nets, with every start net and cell held, so no start cell is resized. A
 repair buffer that stands outside the window takes the fill around it out
 too. The global router's layers and the M7 obstructions over the
-slices are set as in the top's global routing, the wires of every net whose
-pins changed are removed, and the global and detailed routers route those
-nets again with the other wires in place. The obstructions are removed, fill
+slices are set as in the top's global routing. The wires of the new nets and
+of the start nets that lost a pin are removed, a start net that only gained a
+pin keeps its wires, and the global and detailed routers route those nets
+with the other wires in place. The clock nets' wider spacing rule is set aside
+while the detailed router works and put back after, since the router read the
+start clock wires as markers under it and, repairing them, stopped on a
+pass-through flop's pin (DRT-1231). The obstructions are removed, fill
 goes back into the window, and the top's own final stage writes the final
 database, DEF, netlist and parasitics, from which GDS is made as for the top.
 

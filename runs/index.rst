@@ -211,7 +211,33 @@ run (its routing was not judged). Run 28 is release 1.1's top, reused by
 ``make signoff`` at ``1bd0ae3``, and its figures are those of that sign-off
 run.
 
-3 Not run
+3 moundel_rf_eco1
+=================
+
+The runs of ECO 1's stage on release 1.1's routed top (top run 28) are given
+in the following table. Each started from the same database and the same
+resynthesized netlist on eight threads; *ECO 1, BIST first-fail capture*
+gives what each stopped on and the fix that followed. Markers are the
+detailed router's own count after its last pass.
+
+===  ============================  ==============================================================
+run  stage reached                 stopped on
+===  ============================  ==============================================================
+E1   cone copy                     a register name without the database's escapes
+E2   placement                     the dead-gate sweep removed ``ring_in``'s input buffer
+E3   global routing                a crash in the router's pin access (Signal 11)
+E4   repair                        DPL-0036, 17 repair buffers outside the window
+E5   repair                        DPL-0036, 15 repair buffers on 3 long nets
+E6   repair                        DPL-0033, a start buffer grown over its neighbour
+E7   repair                        RSZ-3006, a buffer before dont-touch loads
+E8   detailed routing, pass 3      DRT-1231 at ``u_passthrough.out_data[133]/D``
+E9   detailed routing, pass 3      DRT-1231 at the same pin
+E10  final, sign-off               0 markers; five loops through leaf buffers, hold -2.5 ps at FF
+E11  detailed routing, pass 10     7 markers at (14.8, 152) um
+E12  final, sign-off               0 markers after 9 passes; SIGNOFF PASS moundel_rf_eco1 (30)
+===  ============================  ==============================================================
+
+4 Not run
 =========
 
 The top's ECO stage that rebuffers and routes again (``5_3_eco``) never

@@ -30,7 +30,11 @@ foreach name $added {
 
 # the west column, from the south edge to the north edge
 set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-save_image -area [list 0 0 45 $height] -width 900 $build/moundel_rf_eco1_west.png
-save_image -area [list 0 120 45 180] -width 1200 $build/moundel_rf_eco1_window.png
+save_image -area [list 0 0 45 $height] -width 450 $build/moundel_rf_eco1_west.png
+
+# the ECO's window with cells only, so that the marked cells stand out
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+save_image -area [list 0 130 45 175] -width 900 $build/moundel_rf_eco1_window.png
 
 exit

@@ -24,15 +24,16 @@ TIMEOUT_SECONDS = 3600
 def fault_package(folder):
     """Run-time copy of the bench's fault package that Icarus can read.
 
-    Icarus 13 rejects the default assignment pattern on the flip array. The
-    array is read only while flip_on is set, which this testbench never does,
-    so the copy leaves it unset.
+    Icarus 13 rejects default assignment patterns on unpacked arrays, which
+    hold the planted faults. This testbench plants none: the flip array is
+    read only while flip_on is set, and ECO 1's per-array faults read as not
+    armed while unset, so the copy leaves them unset.
     """
     original = inputs.source("tb/tb_fault_pkg.sv")
     with open(original) as handle:
         text = handle.read()
     copy, count = re.subn(r"\s*=\s*'\{\s*default\s*:[^}]*\}", "", text)
-    if count != 1:
+    if count < 1:
         raise RuntimeError(f"{original}: the flip array's default pattern was not found")
     path = os.path.join(folder, "tb_fault_pkg.sv")
     with open(path, "w") as handle:

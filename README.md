@@ -13,9 +13,32 @@ The specification is in `doc/`:
 
 ## Status
 
+### Release 1.2 (in progress): ECO 1, BIST first-fail capture
+
+Release 1.2 adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database: the slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's, the RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage and the sign-off.
+
+`signoff run signoff/moundel_rf_eco1.toml -j 8 --record` on ECO run E12, built by `make moundel_rf_eco1-final` from release 1.1's top run 28 in this machine's build folder (not yet from an empty build folder), ended:
+
+    SIGNOFF PASS moundel_rf_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+| target | goal or limit | ECO run E12 | release 1.1 (top run 28) |
+|---|---|---|---|
+| setup at SS, both modes | at least +60 ps | +68.8 ps | +69.7 ps |
+| hold at FF, both modes | at least +5 ps | +9.4 ps | +11.7 ps |
+| power at the workload (TT) | at most 110 mW | 107.75 mW | 107.65 mW |
+| static IR drop | 1.8% | 1.467% | 1.467% |
+| slew | 320 ps | slowest pin 301.9 ps (`place2401/A`), none over | 301.9 ps |
+| ECO size (sign-off's frozen check) | ports, pins, pin order, outline and placement kept | 419 cells added, 4 removed (the old cone of `u_ring.shift_register[36]`, listed), 0 resized, 0 moved, 782 nets rerouted | \- |
+| bench, coverage, mutants on the patched RTL | pass | 15 of 15 bench items (11 runs, `bist_first` new), coverage and mutants pass | \- |
+| gate simulation, equivalence with the resynthesized RTL, RTL check | pass | pass (22, 6 and 6 items) | \- |
+| flat timing across the levels | within 2 ps of release 1.1 or better | func setup +48.1 ps (SS), hold +9.3 ps (FF), `make checks-eco1-flat-timing` | +47.5 ps, +4.8 ps |
+| scan flush, four-state reset check, gate activity | every chain | 36 chains pass (33: 474, 34: 472, 35: 70 flops); reset and gate checks pass (`make checks-eco1-netlists`) | \- |
+
+Open in release 1.2: the read-back of the ECO'd top's hand-off views (`make moundel_rf_eco1-handoff` builds them into `build/handoff_eco1/`), the targets check (SLVT share, clock balance, IR at 1.25 x peak) on the ECO'd top, `signoff run --release` on the three configurations, and the release's own `make signoff` from a clean checkout with an empty build folder, from which the release's table must come. Until then release 1.1 below is the block's signed-off release.
+
 ### Release 1.1
 
-Release 1.1 is signed off at both levels, and was made by commit `c18b40b`, whose message names it. `make signoff` at `c18b40b` builds it from the committed files; for release 1.1 it has not been run from an empty build folder (the run below reused the stages that its build folder held, as their content hashes allowed). It takes the block's power down at the same function, period, workload and outline, and closes what release 1.0 left open. Its goals, at most 12.4 mW a slice and 110 mW for the top with its eight slices at sign-off's power corner (TT), stand in the sign-off configurations. `make signoff` ran from a clean checkout of commit `1bd0ae3` (slice run 19, top run 28, in the build folder that held them, which it reused) with `SIGNOFF_RECORD=1`, and ended with all eight of its steps passing in 43 minutes:
+Release 1.1 is signed off at both levels, and was made by commit `c18b40b`, whose message names it. Checking out `c18b40b` and running `make signoff` rebuilds it from the committed files. A clean checkout of `901e23e` (release 1.1 with its README), built with `make signoff` from an empty build folder on another machine on 2026-12-23, passed all eight steps in 222 minutes with every figure equal to those below (SIGNOFF PASS with 29 and 30 items passed with the lock and record in force); the slice took 107 of those minutes, 48 in detailed routing and 44 in its ECO stage, whose first round read setup at -68.8 ps at `u_checkpoint.thread[0].stage3_data[0]` on the routed wires, resized 28 cells and routed twice more. Why routing costs that path so much is unread, and the base stays frozen in release 1.2. It takes the block's power down at the same function, period, workload and outline, and closes what release 1.0 left open. Its goals, at most 12.4 mW a slice and 110 mW for the top with its eight slices at sign-off's power corner (TT), stand in the sign-off configurations. `make signoff` ran from a clean checkout of commit `1bd0ae3` (slice run 19, top run 28, in the build folder that held them, which it reused) with `SIGNOFF_RECORD=1`, and ended with all eight of its steps passing in 43 minutes:
 
     SIGNOFF PASS rf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS moundel_rf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
