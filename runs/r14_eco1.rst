@@ -94,7 +94,7 @@ encoded from a one-hot mask, which synthesis keeps as four registers.
 
 Every run started from release 1.1's ``build/moundel_rf/final.odb`` (top run
 28) with the same resynthesized netlist, on eight threads. The ECO's own
-runs are numbered E1 to E13 in *Moundel-RF runs*. What each stopped on, and
+runs are numbered E1 to E12 in *Moundel-RF runs*. What each stopped on, and
 the fix that followed, is given below in order.
 
 - E1: the database keeps the brackets of instance names escaped::
@@ -207,7 +207,8 @@ against +47.5 ps and +4.8 ps on release 1.1.
 ==============
 
 ``make moundel_rf_eco1-handoff`` built the ECO'd top's hand-off views into
-``build/handoff_eco1/``; their read-back is not in this record. The targets check (SLVT
+``build/handoff_eco1/`` and read them back (``handoff: pass, 0 failed``). The
+targets check (SLVT
 share, clock balance, IR at 1.25 times the peak) was not run on the ECO'd
 top, ``signoff run --release`` was not run on the three configurations, and
 release 1.2's ``make signoff`` from a clean checkout with an empty build

@@ -34,7 +34,9 @@ Release 1.2 adds ECO 1 to release 1.1: a BIST run records its first failing comp
 | flat timing across the levels | within 2 ps of release 1.1 or better | func setup +48.1 ps (SS), hold +9.3 ps (FF), `make checks-eco1-flat-timing` | +47.5 ps, +4.8 ps |
 | scan flush, four-state reset check, gate activity | every chain | 36 chains pass (33: 474, 34: 472, 35: 70 flops); reset and gate checks pass (`make checks-eco1-netlists`) | \- |
 
-Open in release 1.2: the read-back of the ECO'd top's hand-off views (`make moundel_rf_eco1-handoff` builds them into `build/handoff_eco1/`), the targets check (SLVT share, clock balance, IR at 1.25 x peak) on the ECO'd top, `signoff run --release` on the three configurations, and the release's own `make signoff` from a clean checkout with an empty build folder, from which the release's table must come. Until then release 1.1 below is the block's signed-off release.
+The ECO'd top's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) are built by `make moundel_rf_eco1-handoff` into `build/handoff_eco1/` and read back (`handoff: pass, 0 failed`).
+
+Open in release 1.2: the targets check (SLVT share, clock balance, IR at 1.25 x peak) on the ECO'd top, `signoff run --release` on the three configurations, and the release's own `make signoff` from a clean checkout with an empty build folder, from which the release's table must come. Until then release 1.1 below is the block's signed-off release.
 
 ### Release 1.1
 
