@@ -17,7 +17,7 @@ The specification is in `doc/`:
 
 Release 1.2 adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database: the slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's, the RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage and the sign-off.
 
-`signoff run signoff/moundel_rf_eco1.toml -j 8 --record` on ECO run E12, built by `make moundel_rf_eco1-final` from release 1.1's top run 28 in this machine's build folder (not yet from an empty build folder), ended:
+`signoff run signoff/moundel_rf_eco1.toml -j 8 --record` on ECO run E12, built by `make moundel_rf_eco1-final` with the ECO stage of commit `65e06bd` from release 1.1's top run 28 in this machine's build folder (not yet from an empty build folder), ended as follows; the figures below come from that run, recorded at commit `f88cc05`:
 
     SIGNOFF PASS moundel_rf_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
@@ -119,13 +119,13 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. On a new machine with an empty build folder, slice run 16 took 38 minutes on eleven threads from synthesis to its views and top run 22 23 minutes on ten from synthesis to GDS; the sign-off runs then took 10 minutes (slice) and 17 minutes (top), and the project's checks 17 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off.
+It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. On a new machine with an empty build folder, slice run 16 took 38 minutes on eleven threads from synthesis to its views and top run 22 23 minutes on ten from synthesis to GDS; the sign-off runs then took 10 minutes (slice) and 17 minutes (top), and the project's checks 17 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off. It then builds ECO 1 on the top's final database (`make moundel_rf_eco1-final`, `make moundel_rf_eco1-handoff`), runs `signoff run` on `signoff/moundel_rf_eco1.toml` and the scan, reset, gate and flat-timing checks on the ECO'd top (`make checks-eco1-netlists`, `make checks-eco1-flat-timing`).
 
 ## Test command
 
     bash .ci/run
 
-It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at both levels, the gate and port activity check of the workload (`make checks-gates`), the slice flow through global placement with its own floorplan and scan checks (each shown failing on its bad case in `tests/cases/`), the slice's placed timing views, the top's synthesis, and `signoff run --early` at both levels.
+It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at both levels, the gate and port activity check of the workload (`make checks-gates`), the slice flow through global placement with its own floorplan and scan checks (each shown failing on its bad case in `tests/cases/`), the slice's placed timing views, the top's synthesis, and `signoff run --early` at both levels. It also applies ECO 1's patches to a copy (`make moundel_rf_eco1-sources`) and runs sign-off's design and bench checks on it (eleven runs, `bist_first` among them).
 
 ## Layout
 
@@ -136,6 +136,7 @@ It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at
 | `constraints/` | SDC by level and mode |
 | `flow/rf_slice/`, `flow/moundel_rf/` | synthesis settings and the OpenROAD stages of each level |
 | `flow/handoff/` | the hand-off views of both levels |
+| `eco/`, `designs/moundel_rf_eco1.json`, `flow/moundel_rf_eco1/` | ECO 1: RTL, model and bench patches, the patched design's description, and the ECO stage on the routed top |
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check, the project's own checks and the power breakdown by class (`scripts/analysis/`) |
 | `runs/` | run table, run records and pictures |
