@@ -36,7 +36,7 @@ Release 1.2 adds ECO 1 to release 1.1: a BIST run records its first failing comp
 
 The ECO'd top's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) are built by `make moundel_rf_eco1-handoff` into `build/handoff_eco1/` and read back (`handoff: pass, 0 failed`).
 
-Open in release 1.2: the targets check (SLVT share, clock balance, IR at 1.25 x peak) on the ECO'd top, `signoff run --release` on the three configurations, and the release's own `make signoff` from a clean checkout with an empty build folder, from which the release's table must come. Until then release 1.1 below is the block's signed-off release.
+Open in release 1.2: the targets check (SLVT share, clock balance, IR at 1.25 x peak) on the ECO'd top, `signoff run --release` on the three configurations, and the release's own `make signoff` from a clean checkout with an empty build folder, from which the release's table must come. Until then release 1.1 below is the block's signed-off release. Release 1.1's open weaknesses stay open in release 1.2 (the top's slowest pin at 301.9 ps, review rows C12, C19 and C20), with one more: on the routed wires the slice's flow reads one checkpoint endpoint about 70 ps short of setup before its ECO stage repairs it in two routing rounds, and why routing costs that path so much is unread. The new flops' clock leaves run about 50 ps later than the start flops beside them at FF, since the ECO picks a leaf by distance, and the two scan hops into them carry hold cells.
 
 ### Release 1.1
 
