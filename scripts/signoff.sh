@@ -47,6 +47,7 @@ step handoff_moundel_rf_eco1 make moundel_rf_eco1-handoff
 together signoff_moundel_rf_eco1 signoff run signoff/moundel_rf_eco1.toml -j "$jobs" $record -- \
   checks_eco1_netlists make checks-eco1-netlists
 step checks_eco1_flat_timing make checks-eco1-flat-timing
+step checks_eco1_targets make checks-eco1-targets
 for level in rf_slice moundel_rf moundel_rf_eco1; do
   grep -h '^SIGNOFF ' "$logs/signoff_$level.log" | tail -1
 done

@@ -18,7 +18,7 @@ CHECKS_OPENROAD = $(CHECKS_PIN) openroad -no_init -no_splash -threads $(CHECKS_T
 CHECKS_PYTHON   = python3
 
 .PHONY: checks checks-targets checks-scan checks-xprop checks-flat-timing checks-slice-inputs checks-gates \
-	checks-eco1 checks-eco1-netlists checks-eco1-flat-timing \
+	checks-eco1 checks-eco1-netlists checks-eco1-flat-timing checks-eco1-targets \
 	checks-cases checks-case-targets checks-case-scan checks-case-xprop checks-case-flat-timing \
 	checks-case-slice-inputs
 
@@ -78,8 +78,13 @@ checks-eco1-netlists:
 checks-eco1-flat-timing:
 	@$(call checks_on,moundel_rf_eco1,flat-timing)
 
+# SLVT share, clock balance, outline and IR at 1.25 x peak of the ECO'd top,
+# which read the ECO's sign-off run for its IR figure
+checks-eco1-targets:
+	@$(call checks_on,moundel_rf_eco1,targets)
+
 checks-eco1:
-	@$(call checks_on,moundel_rf_eco1,scan xprop gates flat-timing)
+	@$(call checks_on,moundel_rf_eco1,scan xprop gates flat-timing targets)
 
 # ----------------------------------------------------------------------------
 # clock gates and port activity in the workload run

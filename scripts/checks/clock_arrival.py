@@ -36,8 +36,10 @@ design.evalTclString(f"read_sdc {constraints}")
 # The extracted parasitics of a sign-off run serve the final database. Other
 # stages are estimated from placement, with clock wires at M5's resistance
 # as the flows build them.
+# The block of an ECO'd top keeps the top's name, and its run is the one
+# named by CHECKS_TOP.
 level = design.getBlock().getName()
-run = inputs.signoff_run(level)
+run = inputs.signoff_run(inputs.TOP if level == "moundel_rf" else level)
 spef = os.path.join(run, "parasitics", "SS.spef") if run else ""
 if database.endswith("final.odb") and os.path.isfile(spef) and \
         os.path.getmtime(spef) > os.path.getmtime(database):

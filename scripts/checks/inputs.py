@@ -80,7 +80,8 @@ def stage_key(path):
 def stages(level, first=(0, 0), last=(9, 9)):
     """Stage databases of a level from one stage to another."""
     found = [(stage_key(path), path) for path in glob.glob(f"{BUILD}/{level}/*.odb")]
-    return [path for key, path in sorted(found) if key and first <= key <= last]
+    # an ECO's own databases (eco_placed.odb) carry no stage number
+    return [path for key, path in sorted(item for item in found if item[0]) if first <= key <= last]
 
 
 def newest(level, first=(0, 0), last=(9, 9)):

@@ -45,7 +45,9 @@ INSERTION_TOLERANCE = 0.2
 BALANCE_PS = 0.05 * PERIOD_PS
 
 IR_SCALE = 1.25
-IR_SHARE_PCT = {"rf_slice": 0.75, "moundel_rf": 2.25}
+# The top under check (CHECKS_TOP, such as an ECO's) takes the top's share.
+TOP = inputs.TOP
+IR_SHARE_PCT = {"rf_slice": 0.75, TOP: 2.25}
 IR_TOTAL_PCT = 3.0
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -118,7 +120,7 @@ def channels(block, um):
     widths = sorted(gap / um for gap in gaps)
     ok = len(partitions) > 1 and bool(widths) and widths[0] >= 0 and widths[-1] <= CHANNEL_UM
     shown = ", ".join(f"{width:.3f}" for width in sorted(set(round(width, 3) for width in widths)))
-    verdict("moundel_rf: channels between partitions", ok,
+    verdict(f"{TOP}: channels between partitions", ok,
             f"{len(partitions)} partitions, {len(widths)} channels of {shown or 'none'} um, limit {CHANNEL_UM:.0f} um")
 
 
@@ -126,10 +128,10 @@ def outline(block, um):
     die = block.getDieArea()
     width, height = die.dx() / um, die.dy() / um
     ratio = width / height
-    verdict("moundel_rf: aspect ratio", abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
+    verdict(f"{TOP}: aspect ratio", abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
             f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1, target about {ASPECT}:1 "
             f"(within {100 * ASPECT_TOLERANCE:.0f}%)")
-    verdict("moundel_rf: long edge north", width > height, f"width {width:.3f} um, height {height:.3f} um")
+    verdict(f"{TOP}: long edge north", width > height, f"width {width:.3f} um, height {height:.3f} um")
 
 
 # ----------------------------------------------------------------------------
@@ -140,7 +142,7 @@ def m7_tracks(block, um):
     layer = block.getTech().findLayer("M7")
     grids = [grid for grid in block.getTrackGrids() if grid.getTechLayer() == layer]
     if not grids or not grids[0].getGridX():
-        verdict("moundel_rf: M7 tracks under the grid", False, "no M7 track grid")
+        verdict(f"{TOP}: M7 tracks under the grid", False, "no M7 track grid")
         return
     tracks = sorted(grids[0].getGridX())
     pitch = tracks[1] - tracks[0]
@@ -152,14 +154,14 @@ def m7_tracks(block, um):
     spans = sorted({(box.xMin() - pitch, box.xMax() + pitch) for box in straps})
     taken = {x for x in tracks if any(low < x < high for low, high in spans)}
     percent = 100.0 * len(taken) / len(tracks)
-    verdict("moundel_rf: M7 tracks under the grid", bool(straps) and round(percent, 1) <= M7_PLANNED_PCT,
+    verdict(f"{TOP}: M7 tracks under the grid", bool(straps) and round(percent, 1) <= M7_PLANNED_PCT,
             f"{len(taken)} of {len(tracks)} tracks, {percent:.2f}%, {len(spans)} straps, "
             f"planned {M7_PLANNED_PCT}%")
 
     pins = [box for bterm in block.getBTerms() if bterm.getName().startswith("pt_")
             for pin in bterm.getBPins() for box in pin.getBoxes()]
     if not pins:
-        verdict("moundel_rf: M7 lane of the bus", False, "no pt_ pins")
+        verdict(f"{TOP}: M7 lane of the bus", False, "no pt_ pins")
         return
     west = min(box.xMin() for box in pins)
     east = max(box.xMax() for box in pins)
@@ -168,7 +170,7 @@ def m7_tracks(block, um):
     crossed = [low for low, high in spans if low < east and high > west]
     covered = [box for box in pins if any(low < box.xMax() and high > box.xMin() for low, high in spans)]
     free = sum(left < x < right and x not in taken for x in tracks)
-    verdict("moundel_rf: M7 lane of the bus", not covered and free >= BUS_WIRES,
+    verdict(f"{TOP}: M7 lane of the bus", not covered and free >= BUS_WIRES,
             f"pins from {west / um:.3f} to {east / um:.3f} um, {len(crossed)} straps among them, "
             f"{len(covered)} pins under a strap, {free} free tracks between the outer straps "
             f"for {BUS_WIRES} wires")
@@ -213,18 +215,18 @@ def clock_trees(slice_tree, top_tree, missing):
 
     view = f"{inputs.BUILD}/rf_slice/views/rf_slice_slow.lib"
     if top_tree is None:
-        verdict("moundel_rf: clock balance with slices", False, missing)
+        verdict(f"{TOP}: clock balance with slices", False, missing)
     elif insertion is None or not os.path.isfile(view):
-        verdict("moundel_rf: clock balance with slices", False, f"needs the slice's insertion delay and {view}")
+        verdict(f"{TOP}: clock balance with slices", False, f"needs the slice's insertion delay and {view}")
     else:
         found, parasitics = arrivals(top_tree, "constraints/moundel_rf.sdc", [view])
         if "registers" not in found or "partitions" not in found:
-            verdict("moundel_rf: clock balance with slices", False, f"no register or slice clock pin in {top_tree}")
+            verdict(f"{TOP}: clock balance with slices", False, f"no register or slice clock pin in {top_tree}")
             return
         count, own, earliest, latest = found["registers"]
         slices, pin_mean, pin_earliest, pin_latest = found["partitions"]
         balance = pin_mean + insertion - own
-        verdict("moundel_rf: clock balance with slices", abs(balance) <= BALANCE_PS,
+        verdict(f"{TOP}: clock balance with slices", abs(balance) <= BALANCE_PS,
                 f"slice flops at {pin_mean + insertion:.0f} ps (pins {pin_earliest:.0f} to {pin_latest:.0f} ps "
                 f"plus {insertion:.0f}), top's {count} flops at {own:.0f} ps (skew {latest - earliest:.0f} ps), "
                 f"difference {balance:+.0f} ps, limit {BALANCE_PS:.1f} ps ({top_tree}, {parasitics}, SS)")
@@ -236,7 +238,7 @@ def clock_trees(slice_tree, top_tree, missing):
 
 def ir_drop():
     scaled = {}
-    for level in inputs.LEVELS:
+    for level in inputs.CHECKED:
         run = inputs.signoff_run(level)
         item = f"{level}: IR drop at {IR_SCALE} x peak"
         if run is None:
@@ -252,8 +254,8 @@ def ir_drop():
                 f"{scaled[level]:.3f}% ({figures['ir_drop_pct']}% at the workload), "
                 f"share {IR_SHARE_PCT[level]}% ({run})")
     total = sum(scaled.values())
-    verdict(f"both levels: IR drop at {IR_SCALE} x peak", len(scaled) == len(inputs.LEVELS) and total <= IR_TOTAL_PCT,
-            f"{total:.3f}% of {IR_TOTAL_PCT}% from {len(scaled)} of {len(inputs.LEVELS)} levels")
+    verdict(f"both levels: IR drop at {IR_SCALE} x peak", len(scaled) == len(inputs.CHECKED) and total <= IR_TOTAL_PCT,
+            f"{total:.3f}% of {IR_TOTAL_PCT}% from {len(scaled)} of {len(inputs.CHECKED)} levels")
 
 
 # ----------------------------------------------------------------------------
@@ -272,13 +274,13 @@ def main():
         inputs.RUNS = arguments.runs
 
     floorplan = arguments.floorplan
-    placed = {"rf_slice": arguments.slice, "moundel_rf": arguments.top}
-    trees = {"rf_slice": None, "moundel_rf": None}
+    placed = {"rf_slice": arguments.slice, TOP: arguments.top}
+    trees = {"rf_slice": None, TOP: None}
     missing = "the databases given carry no clock tree"
     if not (arguments.floorplan or arguments.slice or arguments.top):
         missing = "no database with a clock tree (4_1_cts or later)"
         floorplan = inputs.newest("rf_slice", (2, 1), (2, 9))
-        for level in inputs.LEVELS:
+        for level in inputs.CHECKED:
             placed[level] = inputs.newest(level, (3, 1))
             trees[level] = inputs.newest(level, (4, 1))
 
@@ -288,21 +290,21 @@ def main():
         else:
             verdict("rf_slice: utilization at floorplan", False, "no floorplan database (2_x stage)")
 
-        for level in inputs.LEVELS:
+        for level in inputs.CHECKED:
             if placed[level] is None:
                 verdict(f"{level}: SLVT share", False, "no placed database (3_1 or later)")
                 continue
             block = load(placed[level], arguments.lef)
             slvt_share(level, block, placed[level])
-            if level == "moundel_rf":
+            if level == TOP:
                 um = block.getDbUnitsPerMicron()
                 channels(block, um)
                 outline(block, um)
                 m7_tracks(block, um)
-        if placed["moundel_rf"] is None:
-            verdict("moundel_rf: floorplan", False, "no placed top (3_1 or later), so channels, outline and M7 are unmeasured")
+        if placed[TOP] is None:
+            verdict(f"{TOP}: floorplan", False, "no placed top (3_1 or later), so channels, outline and M7 are unmeasured")
 
-        clock_trees(trees["rf_slice"], trees["moundel_rf"], missing)
+        clock_trees(trees["rf_slice"], trees[TOP], missing)
         ir_drop()
     except Exception as error:
         verdict("targets", False, f"{type(error).__name__}: {error}")
