@@ -244,3 +244,50 @@ within 2% of ``runs/signoff.csv``) with setup +68.8 ps, hold +9.4 ps and
 The new flops' clock leaves run about 50 ps later than the start flops
 beside them at FF; the leaf is chosen by distance, not by arrival, and the
 two scan hops carry hold cells for it. This stays open in release 1.2.
+
+6 The slice's checkpoint path on the routed wires
+=================================================
+
+Release 1.1's slice flow reads setup at -68.8 ps at SS at
+``u_checkpoint.thread[0].stage3_data[0]`` on the routed wires, before its
+ECO stage resizes 28 cells. The base stays frozen in release 1.2, but the
+cause was read on slice run 19's databases in this machine's build folder
+with the scripts in ``scripts/analysis/slice_path`` (each set up as the
+flow's own stage, the routed wires with the ECO stage's extraction
+``5_3_eco_1.spef``). The path starts at
+``u_checkpoint.thread[0].stage2_index[3]`` at both stages::
+
+  5_1_global_route   +23.1 ps   slack (MET)        global route estimate
+  5_2_detail_route   -68.8 ps   slack (VIOLATED)   RCX of the routed wires
+  final              +52.6 ps   slack (MET)        from stage2_index[6], after the ECO stage
+
+Of the 91.9 ps, 85.8 ps is in the data path, 5.1 ps is clock skew and
+1.2 ps is setup time. The detailed routes follow the guides to within about
+5% in length and layer, so the loss is no detour. It lies in six nets of 56
+to 79 um driven by x1 to x3 cells, which gain 17 to 46% of capacitance
+(mostly coupling, counted as grounded) and up to 40% of resistance. The
+resistance comes from jogs: each M5 strap pair lands a via stack on the
+rails, whose M4 pad blocks the signal's M4 track every 5.4 um, so the
+router drops to M3 and back up (26 V3 cuts on ``_14137_``, 920 ohm of its
+2,122). The global route estimate counts neither. The first five stages
+lose 63.9 ps, as the extra load slows drivers whose slews are already 175
+to 210 ps.
+
+=============  ===================  ==================  ==================  ===========
+net            driver               routed length       C estimate to RCX   jog resistance
+=============  ===================  ==================  ==================  ===========
+``_00128_``    SDFHx1 QN            64 um (M3, M4)      11.4 to 13.5 fF     949 ohm
+``_14136_``    NOR2x1               60 um (M3, M4)      10.6 to 11.9 fF     958 ohm
+``_14137_``    NAND2x1              58 um (M3, M4)      10.3 to 12.1 fF     920 ohm
+``net4314``    BUFx3                70 um (M4, M6)      12.6 to 16.6 fF     557 ohm
+``net5898``    BUFx6f               56 um (M6)          10.0 to 14.6 fF     304 ohm
+``net8044``    BUFx12               79 um (M2 to M4)    14.2 to 17.8 fF     1,064 ohm
+=============  ===================  ==================  ==================  ===========
+
+The ECO stage upsized the path's first three drivers (SDFHx1 to SDFHx2,
+NOR2x1 and NAND2x1 to x2) and left the wires, so the old path meets at
++77.7 ps on the final database. The later nets keep their jogs. No run
+separated the share of the jogs from that of the coupling in picoseconds,
+and whether a wider strap pitch or a free M4 track over the rails would
+remove the jogs is untried, since the slice's flow is frozen in this
+release.
