@@ -291,3 +291,45 @@ separated the share of the jogs from that of the coupling in picoseconds,
 and whether a wider strap pitch or a free M4 track over the rails would
 remove the jogs is untried, since the slice's flow is frozen in this
 release.
+
+7 Release 1.2 from an empty build folder
+========================================
+
+A clean checkout of commit ``5c5a797``, beside the lock and with an empty
+build folder, ran ``make signoff`` with ``SIGNOFF_RECORD=1``,
+``SIGNOFF_JOBS=8`` and ``SIGNOFF_SIDE_JOBS=4``. Its 14 steps passed in 180
+minutes, and the step times are given in the following table.
+
+=========================  =======  =========================  =======
+step                       seconds  step                       seconds
+=========================  =======  =========================  =======
+build_rf_slice             3213     checks_targets             37
+build_moundel_rf           1781     build_moundel_rf_eco1      1563
+signoff_rf_slice           990      handoff_moundel_rf_eco1    630
+handoff                    326      signoff_moundel_rf_eco1    1332
+signoff_moundel_rf         1195     checks_eco1_netlists       366
+checks_netlists            577      checks_eco1_flat_timing    348
+checks_flat_timing         348      checks_eco1_targets        42
+=========================  =======  =========================  =======
+
+The run ended::
+
+  SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS moundel_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS moundel_rf_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 14 passed, 0 failed
+
+Every figure of the three runs equalled those of the runs in the project's
+own build folder (slice run 19, top run 28, ECO run E12), and the recorded
+``runs/signoff.csv`` equalled the committed one. The ECO'd top read setup
++68.754 ps, hold +9.38 ps, 107.75 mW, 419 cells added, 4 removed, 0 resized,
+0 moved and 782 nets rerouted; its flat timing, targets, scan, reset and
+gate checks gave the figures of sections 4 and 5. ``signoff run --release``
+then ran on the same build, each configuration with its own ``--out``::
+
+  SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS moundel_rf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS moundel_rf_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+in 12, 41 and 31 minutes, with the lock and the record (22, 23 and 23
+figures within 2% of ``runs/signoff.csv``) in force.

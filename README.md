@@ -13,34 +13,40 @@ The specification is in `doc/`:
 
 ## Status
 
-### Release 1.2 (in progress): ECO 1, BIST first-fail capture
+### Release 1.2: ECO 1, BIST first-fail capture
 
-Release 1.2 adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database: the slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's, the RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage and the sign-off.
+Release 1.2 is signed off, and was made by the commit whose message names it, the one after `49eadec`. It adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database. The slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's. The RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage, the sign-off and the release checks.
 
-`signoff run signoff/moundel_rf_eco1.toml -j 8 --record` on ECO run E12, built by `make moundel_rf_eco1-final` with the ECO stage of commit `65e06bd` from release 1.1's top run 28 in this machine's build folder (not yet from an empty build folder), ended as follows; the figures below come from that run, recorded at commit `f88cc05`:
+A clean checkout of commit `5c5a797`, beside the lock and with an empty build folder, ran `make signoff` with `SIGNOFF_RECORD=1`, `SIGNOFF_JOBS=8` and `SIGNOFF_SIDE_JOBS=4` on this machine on 2026-12-23, and passed all 14 of its steps in 180 minutes (the slice 54 minutes, the top 30, the ECO 26, the three sign-off runs 17, 20 and 22). Its `runs/signoff.csv` came out equal to the committed one, and every figure of slice run 19 and top run 28 equalled release 1.1's:
 
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS moundel_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS moundel_rf_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: 14 passed, 0 failed
 
-| target | goal or limit | ECO run E12 | release 1.1 (top run 28) |
+`signoff/pending` is empty. `signoff run --release` on the same build, with the lock and the record in force, ended `SIGNOFF PASS rf_slice: 29 passed`, `SIGNOFF PASS moundel_rf: 30 passed` and `SIGNOFF PASS moundel_rf_eco1: 31 passed`. The figures below come from that `make signoff` run; the commits after `5c5a797` change documents, run records, analysis scripts and pictures only.
+
+| target | goal or limit | ECO'd top | release 1.1 (top run 28) |
 |---|---|---|---|
 | setup at SS, both modes | at least +60 ps | +68.8 ps | +69.7 ps |
 | hold at FF, both modes | at least +5 ps | +9.4 ps | +11.7 ps |
+| flat timing across the levels | within 2 ps of release 1.1 or better | func setup +48.1 ps (SS), hold +9.3 ps (FF); shift hold +9.4 ps (`make checks-eco1-flat-timing`) | +47.5 ps, +4.8 ps |
 | power at the workload (TT) | at most 110 mW | 107.75 mW | 107.65 mW |
-| static IR drop | 1.8% | 1.467% | 1.467% |
-| slew | 320 ps | slowest pin 301.9 ps (`place2401/A`), none over | 301.9 ps |
+| static IR drop | 1.8%; at 1.25 x peak 2.25%, 3% with the slice | 1.467%; 1.834%, 2.556% | 1.467%; 1.834%, 2.556% |
+| slew | 320 ps | none over, slowest pin 301.9 ps (`place2401/A`) | 301.9 ps |
+| SLVT share, clock balance, outline | as release 1.1 (35%, 62.5 ps, fixed) | 14.2%, slices' registers +5 ps after the top's, 332.316 x 219.240 um (`make checks-eco1-targets`) | 13.8%, +6 ps, same outline |
 | ECO size (sign-off's frozen check) | ports, pins, pin order, outline and placement kept | 419 cells added, 4 removed (the old cone of `u_ring.shift_register[36]`, listed), 0 resized, 0 moved, 782 nets rerouted | \- |
-| bench, coverage, mutants on the patched RTL | pass | 15 of 15 bench items (11 runs, `bist_first` new), coverage and mutants pass | \- |
-| gate simulation, equivalence with the resynthesized RTL, RTL check | pass | pass (22, 6 and 6 items) | \- |
-| flat timing across the levels | within 2 ps of release 1.1 or better | func setup +48.1 ps (SS), hold +9.3 ps (FF), `make checks-eco1-flat-timing` | +47.5 ps, +4.8 ps |
-| scan flush, four-state reset check, gate activity | every chain | 36 chains pass (33: 474, 34: 472, 35: 70 flops); reset and gate checks pass (`make checks-eco1-netlists`) | \- |
+| bench, coverage, mutants on the patched RTL | pass | 15 of 15 bench items (11 runs, `bist_first` new), lines and branches 100%, mutants 30 of 30 and 20 of 20 caught | \- |
+| checkpoint BIST with a planted fault on the final netlist | reports the predicted capture | `bist` and `bist_first` pass at gate level on the synthesized and the final netlist (sign-off gatesim, 22 of 22) | `bist` |
+| equivalence, DRC, LVS | pass | 1,460 registers and 799 outputs proved equal to the resynthesized netlist; DRC and LVS clean | clean |
+| scan flush, four-state reset check, gate activity | every chain | 36 chains flush (33: 474, 34: 472, 35: 70 flops); reset and gate checks pass (`make checks-eco1-netlists`) | 442, 442, 54 flops |
+| hand-off views | built and read back | `make moundel_rf_eco1-handoff` into `build/handoff_eco1/` (`handoff: pass, 0 failed`) | `build/handoff/` |
 
-The ECO'd top's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) are built by `make moundel_rf_eco1-handoff` into `build/handoff_eco1/` and read back (`handoff: pass, 0 failed`).
-
-Open in release 1.2: the targets check (SLVT share, clock balance, IR at 1.25 x peak) on the ECO'd top, `signoff run --release` on the three configurations, and the release's own `make signoff` from a clean checkout with an empty build folder, from which the release's table must come. Until then release 1.1 below is the block's signed-off release. Release 1.1's open weaknesses stay open in release 1.2 (the top's slowest pin at 301.9 ps, review rows C12, C19 and C20), with one more: on the routed wires the slice's flow reads one checkpoint endpoint about 70 ps short of setup before its ECO stage repairs it in two routing rounds, and why routing costs that path so much is unread. The new flops' clock leaves run about 50 ps later than the start flops beside them at FF, since the ECO picks a leaf by distance, and the two scan hops into them carry hold cells.
+Open in release 1.2, and written down as weaknesses: the new flops' clock leaves run about 50 ps later than the start flops beside them at FF, since the ECO picks a leaf by distance, and the two scan hops into them carry hold cells. Release 1.1's weaknesses stay open (the top's slowest pin at 301.9 ps, review rows C12, C19 and C20). On the routed wires the slice's flow reads `u_checkpoint.thread[0].stage3_data[0]` at -68.8 ps before its ECO stage repairs it in two routing rounds (+23.1 ps at global route). The cause was read on slice run 19 (run record *ECO 1, BIST first-fail capture*, section 6): each M5 strap pair's via stack blocks the M4 track over the rails, so six long nets with x1 to x3 drivers jog down to M3 every 5.4 um and gain up to 40% of resistance and 17 to 46% of capacitance that the global route estimate does not see. The slice's flow is frozen in this release, so the cause is not removed. The ECO stage repeats three short pieces of the frozen scripts (the clock root query of the scan stitching, the obstruction release around fill and the GDS make rule), since the frozen scripts cannot be changed to share them.
 
 ### Release 1.1
 
-Release 1.1 is signed off at both levels, and was made by commit `c18b40b`, whose message names it. Checking out `c18b40b` and running `make signoff` rebuilds it from the committed files. A clean checkout of `901e23e` (release 1.1 with its README), built with `make signoff` from an empty build folder on another machine on 2026-12-23, passed all eight steps in 222 minutes with every figure equal to those below (SIGNOFF PASS with 29 and 30 items passed with the lock and record in force); the slice took 107 of those minutes, 48 in detailed routing and 44 in its ECO stage, whose first round read setup at -68.8 ps at `u_checkpoint.thread[0].stage3_data[0]` on the routed wires, resized 28 cells and routed twice more. Why routing costs that path so much is unread, and the base stays frozen in release 1.2. It takes the block's power down at the same function, period, workload and outline, and closes what release 1.0 left open. Its goals, at most 12.4 mW a slice and 110 mW for the top with its eight slices at sign-off's power corner (TT), stand in the sign-off configurations. `make signoff` ran from a clean checkout of commit `1bd0ae3` (slice run 19, top run 28, in the build folder that held them, which it reused) with `SIGNOFF_RECORD=1`, and ended with all eight of its steps passing in 43 minutes:
+Release 1.1 is signed off at both levels, and was made by commit `c18b40b`, whose message names it. Checking out `c18b40b` and running `make signoff` rebuilds it from the committed files. A clean checkout of `901e23e` (release 1.1 with its README), built with `make signoff` from an empty build folder on another machine on 2026-12-23, passed all eight steps in 222 minutes with every figure equal to those below (SIGNOFF PASS with 29 and 30 items passed with the lock and record in force); the slice took 107 of those minutes, 48 in detailed routing and 44 in its ECO stage, whose first round read setup at -68.8 ps at `u_checkpoint.thread[0].stage3_data[0]` on the routed wires, resized 28 cells and routed twice more. The cause of that loss is given under release 1.2, and the base stays frozen there. It takes the block's power down at the same function, period, workload and outline, and closes what release 1.0 left open. Its goals, at most 12.4 mW a slice and 110 mW for the top with its eight slices at sign-off's power corner (TT), stand in the sign-off configurations. `make signoff` ran from a clean checkout of commit `1bd0ae3` (slice run 19, top run 28, in the build folder that held them, which it reused) with `SIGNOFF_RECORD=1`, and ended with all eight of its steps passing in 43 minutes:
 
     SIGNOFF PASS rf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS moundel_rf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
@@ -119,7 +125,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. On a new machine with an empty build folder, slice run 16 took 38 minutes on eleven threads from synthesis to its views and top run 22 23 minutes on ten from synthesis to GDS; the sign-off runs then took 10 minutes (slice) and 17 minutes (top), and the project's checks 17 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off. It then builds ECO 1 on the top's final database (`make moundel_rf_eco1-final`, `make moundel_rf_eco1-handoff`), runs `signoff run` on `signoff/moundel_rf_eco1.toml` and the scan, reset, gate and flat-timing checks on the ECO'd top (`make checks-eco1-netlists`, `make checks-eco1-flat-timing`).
+It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. On a new machine with an empty build folder, slice run 16 took 38 minutes on eleven threads from synthesis to its views and top run 22 23 minutes on ten from synthesis to GDS; the sign-off runs then took 10 minutes (slice) and 17 minutes (top), and the project's checks 17 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off. It then builds ECO 1 on the top's final database (`make moundel_rf_eco1-final`, `make moundel_rf_eco1-handoff`), runs `signoff run` on `signoff/moundel_rf_eco1.toml` and the scan, reset, gate, flat-timing and targets checks on the ECO'd top (`make checks-eco1-netlists`, `make checks-eco1-flat-timing`, `make checks-eco1-targets`). From an empty build folder the whole command took 180 minutes for release 1.2 (14 steps).
 
 ## Test command
 
@@ -138,5 +144,5 @@ It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at
 | `flow/handoff/` | the hand-off views of both levels |
 | `eco/`, `designs/moundel_rf_eco1.json`, `flow/moundel_rf_eco1/` | ECO 1: RTL, model and bench patches, the patched design's description, and the ECO stage on the routed top |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check, the project's own checks and the power breakdown by class (`scripts/analysis/`) |
+| `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check, the project's own checks, and in `scripts/analysis/` the power breakdown by class and the study of the slice's checkpoint path on the routed wires |
 | `runs/` | run table, run records and pictures |
