@@ -15,7 +15,7 @@ The specification is in `doc/`:
 
 ### Release 1.2: ECO 1, BIST first-fail capture
 
-Release 1.2 is signed off, and was made by the commit whose message names it, the one after `49eadec`. It adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database. The slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's. The RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage, the sign-off and the release checks.
+Release 1.2 is signed off, and was made by commit `0033df5`, whose message names it. Checking out `0033df5` and running `make signoff` rebuilds it. It adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database. The slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's. The RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage, the sign-off and the release checks.
 
 A clean checkout of commit `5c5a797`, beside the lock and with an empty build folder, ran `make signoff` with `SIGNOFF_RECORD=1`, `SIGNOFF_JOBS=8` and `SIGNOFF_SIDE_JOBS=4` on this machine on 2026-12-23, and passed all 14 of its steps in 180 minutes (the slice 54 minutes, the top 30, the ECO 26, the three sign-off runs 17, 20 and 22). Its `runs/signoff.csv` came out equal to the committed one, and every figure of slice run 19 and top run 28 equalled release 1.1's:
 
