@@ -18,7 +18,6 @@ all: ci
 -include flow/rf_slice/rules.mk
 -include flow/moundel_rf/rules.mk
 -include flow/handoff/rules.mk
--include flow/moundel_rf_eco1/rules.mk
 -include tb/bench.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/handoff.mk

@@ -23,6 +23,7 @@
     "rtl/rf_checkpoint_sequencer.sv",
     "rtl/rf_bist_controller.sv",
     "rtl/rf_passthrough.sv",
+    "rtl/rf_bist_capture.sv",
     "rtl/moundel_rf.sv"
   ],
   "inc": [],
@@ -67,6 +68,7 @@
       "+test=workload",
       "+test=recovery",
       "+test=bist",
+      "+test=bist_first",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",

@@ -39,6 +39,6 @@ package moundel_pkg;
   localparam int SCAN_CHAINS  = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // control ring
-  localparam int RING_BITS = 37;
+  localparam int RING_BITS = 53;
 
 endpackage

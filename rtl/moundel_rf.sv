@@ -102,6 +102,9 @@ module moundel_rf
   logic [SLICES*THREADS-1:0] bist_fail;
   logic [7:0]                corrected_count;
   logic [7:0]                uncorrectable_count;
+  logic                      bist_first_valid;
+  logic [3:0]                bist_first_array;
+  logic [10:0]               bist_first_operation;
   logic                      core_active;
 
   rf_ring u_ring (
@@ -119,20 +122,23 @@ module moundel_rf
   );
 
   rf_ring_control u_ring_control (
-    .clk                 (clk),
-    .reset_n             (core_reset_n),
-    .request             (request),
-    .ring_control        (ring_control),
-    .acknowledge         (acknowledge),
-    .snapshot            (snapshot),
-    .bist_done           (bist_done),
-    .bist_fail           (bist_fail),
-    .corrected_count     (corrected_count),
-    .uncorrectable_count (uncorrectable_count),
-    .running             (core_active),
-    .bist_run            (bist_run),
-    .cg_override         (cg_override),
-    .ecc_inject          (ecc_inject)
+    .clk                  (clk),
+    .reset_n              (core_reset_n),
+    .request              (request),
+    .ring_control         (ring_control),
+    .acknowledge          (acknowledge),
+    .snapshot             (snapshot),
+    .bist_done            (bist_done),
+    .bist_fail            (bist_fail),
+    .corrected_count      (corrected_count),
+    .uncorrectable_count  (uncorrectable_count),
+    .bist_first_valid     (bist_first_valid),
+    .bist_first_array     (bist_first_array),
+    .bist_first_operation (bist_first_operation),
+    .running              (core_active),
+    .bist_run             (bist_run),
+    .cg_override          (cg_override),
+    .ecc_inject           (ecc_inject)
   );
 
   // --------------------------------------------------------------------------
@@ -269,6 +275,17 @@ module moundel_rf
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
     .bist_done    (bist_done)
+  );
+
+  rf_bist_capture u_bist_capture (
+    .clk                  (clk),
+    .reset_n              (core_reset_n),
+    .bist_active          (bist_active),
+    .bist_clear           (bist_clear),
+    .bist_fail            (bist_fail),
+    .bist_first_valid     (bist_first_valid),
+    .bist_first_array     (bist_first_array),
+    .bist_first_operation (bist_first_operation)
   );
 
   // --------------------------------------------------------------------------

@@ -20,6 +20,9 @@ module rf_ring_control
   input  logic [SLICES*THREADS-1:0] bist_fail,
   input  logic [7:0]                corrected_count,
   input  logic [7:0]                uncorrectable_count,
+  input  logic                      bist_first_valid,
+  input  logic [3:0]                bist_first_array,
+  input  logic [10:0]               bist_first_operation,
 
   // core controls
   output logic                      bist_run,
@@ -94,8 +97,8 @@ module rf_ring_control
   // --------------------------------------------------------------------------
 
   // The snapshot changes only with the acknowledge, and the ring reads it only
-  // after the acknowledge has crossed. A load that raises bist_run reports done
-  // and fail as zero, since the controller and the slices clear them later.
+  // after the acknowledge has crossed. A load that raises bist_run reports done,
+  // fail and the first-fail capture as zero, since they are cleared later.
   assign raise = ring_control[0] & !bist_run;
 
   always_ff @(posedge clk) begin
@@ -104,6 +107,9 @@ module rf_ring_control
       snapshot[16:1]  <= bist_fail & {(SLICES * THREADS){!raise}};
       snapshot[24:17] <= corrected_count;
       snapshot[32:25] <= uncorrectable_count;
+      snapshot[33]    <= bist_first_valid & !raise;
+      snapshot[37:34] <= bist_first_array & {4{!raise}};
+      snapshot[48:38] <= bist_first_operation & {11{!raise}};
     end
   end
 

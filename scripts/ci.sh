@@ -18,8 +18,6 @@ source scripts/steps.sh
 step lock               signoff lock
 step function_moundel_rf signoff run signoff/moundel_rf.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_moundel_rf
 step function_rf_slice  signoff run signoff/rf_slice.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_rf_slice
-step eco1_sources       make moundel_rf_eco1-sources
-step function_moundel_rf_eco1 signoff run signoff/moundel_rf_eco1.toml --only design,bench -j "$jobs" --out build/signoff/ci_moundel_rf_eco1
 step gates              make checks-gates CHECKS_THREADS="$jobs"
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh    full rebuild of both levels, ECO 1 and every sign-off run
+# signoff.sh    full rebuild of both levels and every sign-off run
 # ============================================================================
 
 set -u
@@ -36,19 +36,7 @@ together signoff_moundel_rf signoff run signoff/moundel_rf.toml -j "$jobs" $reco
 step checks_flat_timing make checks-flat-timing
 step checks_targets make checks-targets
 
-# ----------------------------------------------------------------------------
-# ECO 1 on release 1.1's routed top
-# ----------------------------------------------------------------------------
-
-# The ECO starts from the top's final database that the steps above rebuilt,
-# and its own sign-off run reads the slice's verdict for its levels check.
-step build_moundel_rf_eco1 make moundel_rf_eco1-final
-step handoff_moundel_rf_eco1 make moundel_rf_eco1-handoff
-together signoff_moundel_rf_eco1 signoff run signoff/moundel_rf_eco1.toml -j "$jobs" $record -- \
-  checks_eco1_netlists make checks-eco1-netlists
-step checks_eco1_flat_timing make checks-eco1-flat-timing
-step checks_eco1_targets make checks-eco1-targets
-for level in rf_slice moundel_rf moundel_rf_eco1; do
+for level in rf_slice moundel_rf; do
   grep -h '^SIGNOFF ' "$logs/signoff_$level.log" | tail -1
 done
 

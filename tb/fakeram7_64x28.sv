@@ -18,17 +18,28 @@ module fakeram7_64x28 (
     number = tb_fault_pkg::enrol();
   end
 
-  // planted faults: stuck bits in one row of one array, flipped bits in all
-  always @(posedge clk) begin
+  // planted faults: stuck bits in one row of one array, stuck bits by ring
+  // array number, the probe, and flipped bits in all
+  always @(posedge clk) begin : array_edge
+    logic [27:0] word;
+    int          ring_number;
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
-      end else if (tb_fault_pkg::armed && tb_fault_pkg::faulty == number &&
-                   tb_fault_pkg::row == addr_in) begin
-        rd_out <= ((memory[addr_in] & ~tb_fault_pkg::stuck_mask) | tb_fault_pkg::stuck_value) ^
-                  (tb_fault_pkg::flip_on ? tb_fault_pkg::flip[addr_in] : 28'h0);
       end else begin
-        rd_out <= memory[addr_in] ^ (tb_fault_pkg::flip_on ? tb_fault_pkg::flip[addr_in] : 28'h0);
+        word        = memory[addr_in];
+        ring_number = tb_fault_pkg::ring_array[number];
+        if (tb_fault_pkg::armed && tb_fault_pkg::faulty == number && tb_fault_pkg::row == addr_in) begin
+          word = (word & ~tb_fault_pkg::stuck_mask) | tb_fault_pkg::stuck_value;
+        end
+        if (ring_number >= 0 && tb_fault_pkg::array_armed[ring_number] &&
+            tb_fault_pkg::array_row[ring_number] == addr_in) begin
+          word = (word & ~tb_fault_pkg::array_mask[ring_number]) | tb_fault_pkg::array_value[ring_number];
+        end
+        if (tb_fault_pkg::probe_on && 6'(number) == addr_in) begin
+          word = word ^ 28'h0000003;
+        end
+        rd_out <= word ^ (tb_fault_pkg::flip_on ? tb_fault_pkg::flip[addr_in] : 28'h0);
       end
     end
   end

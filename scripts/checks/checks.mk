@@ -3,7 +3,7 @@
 # ============================================================================
 
 # CHECKS_TOP names the top's build folder and sign-off run. A top other than
-# release 1.1's own, such as moundel_rf_eco1, keeps its logs and work apart.
+# moundel_rf keeps its logs and work apart.
 CHECKS_DIR     := scripts/checks
 CHECKS_TOP     ?= moundel_rf
 CHECKS_WORK    := build/checks$(if $(filter-out moundel_rf,$(CHECKS_TOP)),/$(CHECKS_TOP))
@@ -18,7 +18,6 @@ CHECKS_OPENROAD = $(CHECKS_PIN) openroad -no_init -no_splash -threads $(CHECKS_T
 CHECKS_PYTHON   = python3
 
 .PHONY: checks checks-targets checks-scan checks-xprop checks-flat-timing checks-slice-inputs checks-gates \
-	checks-eco1 checks-eco1-netlists checks-eco1-flat-timing checks-eco1-targets \
 	checks-cases checks-case-targets checks-case-scan checks-case-xprop checks-case-flat-timing \
 	checks-case-slice-inputs
 
@@ -57,34 +56,6 @@ checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-$$check || status=1; \
 	done; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# checks on ECO 1's top
-# ----------------------------------------------------------------------------
-
-# checks_on TOP, CHECKS: each check on another top, whatever an earlier one
-# gave, with logs under build/checks/TOP
-checks_on = status=0; \
-	for check in $(2); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_TOP=$(1) checks-$$check || status=1; \
-	done; \
-	exit $$status
-
-# The netlist checks can run beside the ECO's sign-off run. Flat timing
-# reads that run's netlist and parasitics, so it has a target of its own.
-checks-eco1-netlists:
-	@$(call checks_on,moundel_rf_eco1,scan xprop gates)
-
-checks-eco1-flat-timing:
-	@$(call checks_on,moundel_rf_eco1,flat-timing)
-
-# SLVT share, clock balance, outline and IR at 1.25 x peak of the ECO'd top,
-# which read the ECO's sign-off run for its IR figure
-checks-eco1-targets:
-	@$(call checks_on,moundel_rf_eco1,targets)
-
-checks-eco1:
-	@$(call checks_on,moundel_rf_eco1,scan xprop gates flat-timing targets)
 
 # ----------------------------------------------------------------------------
 # clock gates and port activity in the workload run

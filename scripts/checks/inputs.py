@@ -13,7 +13,7 @@ BUILD = os.environ.get("CHECKS_BUILD", "build")
 RUNS = os.environ.get("CHECKS_RUNS", os.path.join(BUILD, "signoff"))
 
 # CHECKS_TOP names the top's build folder and sign-off run. A top other than
-# release 1.1's own, such as an ECO's, keeps its work and logs apart.
+# moundel_rf, such as an ECO's, keeps its work and logs apart.
 TOP = os.environ.get("CHECKS_TOP", "moundel_rf")
 CHECKED = ("rf_slice", TOP)
 DESIGN = "design.json" if TOP == "moundel_rf" else os.path.join("designs", f"{TOP}.json")
