@@ -59,7 +59,7 @@ rf_slice-force:
 rf_slice_check = cd $(RF_SLICE_ROOT) && openroad -no_init -no_splash -exit -python \
 	scripts/check_floorplan.py $(RF_SLICE_B)/$(2) $(RF_SLICE_B)/$(3) \
 	>$(RF_SLICE_B)/logs/$(1).log 2>&1; status=$$?; \
-	grep -E '^(pass|FAIL|skip|check_floorplan)|Error|Traceback' $(RF_SLICE_B)/logs/$(1).log; \
+	grep -E '^(pass|FAIL|miss|skip|check_floorplan)|Error|Traceback' $(RF_SLICE_B)/logs/$(1).log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -25,7 +25,7 @@ CHECKS_PYTHON   = python3
 # verdict lines to the terminal
 checks_run = mkdir -p $(CHECKS_LOGS) && \
 	$(2) >$(CHECKS_LOGS)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(pass|FAIL|note) |^[a-z_]+: (pass|FAIL)|Traceback|Error|ERROR' $(CHECKS_LOGS)/$(1).log; \
+	grep -E '^(pass|FAIL|miss|note) |^[a-z_]+: (pass|FAIL)|Traceback|Error|ERROR' $(CHECKS_LOGS)/$(1).log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -26,6 +26,7 @@ CPUS = os.environ.get("CHECKS_CPUS", "")
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 failures = 0
+misses = 0
 
 
 def verdict(item, ok, detail=""):
