@@ -340,7 +340,7 @@ is sampled while it changes. The crossings are given in the following table.
      - qualified
      - the core's holding register changes only when it toggles the
        acknowledge, and the ring captures it when the synchronized acknowledge
-       ends the handshake
+       ends a handshake that an update started
 
 The ring keeps its request toggle and the synchronized acknowledge equal when
 no handshake is pending. An update loads the control register and toggles the
@@ -348,7 +348,8 @@ request when none is pending. An update while one is pending is kept in a
 second register, and its handshake starts at the ring edge at which the
 pending one's status is captured. The ring also starts a handshake at the
 first ring edge after its own reset and when its synchronized copy of the
-core's reset state shows that the core left reset. While the core is in reset,
+core's reset state shows that the core left reset. These two capture no
+status, because they can start in the middle of a user's shift. While the core is in reset,
 its acknowledge follows its synchronized request, so a request is absorbed,
 and the ring starts no handshake and captures no status. The request keeps its
 phase through a core reset and returns to 0 only at a ring reset. Until its
@@ -487,7 +488,9 @@ utilization, and it stays fixed since, so that the top's floorplan holds.
 The floorplan counts every flop at the size of its scan twin and removes the
 buffers that synthesis added for an ideal load. The derivation is given in the
 following table. The write data's group gating of release 1.1 adds 72.8 um2,
-so the same core starts at 47.06%.
+so the same core starts at 47.06%, over the 46% that the requirements set. A
+core at 46% would be 309.258 um long, a die of 7,181 um2 over the 7,020 um2
+goal, so the miss stays open in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
