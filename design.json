@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ring_word_resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1972,6 +1972,166 @@ module moundel_rf_tb;
   endtask
 
   // ==========================================================================
+  // ring words across a reset
+  // ==========================================================================
+
+  real     ring_slip_ns = 0.0;
+  real     ring_lag_ns  = RING_OFFSET_NS;
+  realtime clk_rise_time;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  // One low half of ring_clk is stretched, so that ring edges come lag_ns
+  // after clk edges from then on. The ring period holds a whole number of
+  // clk periods at the nominal rates, so the phase then stays.
+  task automatic ring_phase_to(input real lag_ns);
+    real slip_ns;
+    @(posedge ring_clk);
+    slip_ns = lag_ns - ($realtime - clk_rise_time);
+    if (slip_ns < 0.0) begin
+      slip_ns += period_ns;
+    end
+    ring_slip_ns = slip_ns;
+    ring_lag_ns  = lag_ns;
+    @(posedge ring_clk);
+  endtask
+
+  // The next word, with bits 3:0 clear, shifts out the controls that the
+  // update loaded, and one completion to row 0 of thread 0 records the
+  // injection that the core took.
+  task automatic check_loaded(input logic [3:0] controls, input string what);
+    logic [RING_BITS-1:0] seen;
+    ring_shift_word(RING_BITS'(4'b0000), seen);
+    check(seen[3:0] === controls,
+          $sformatf("%s: ring read back %b in bits 3:0, %b was shifted in", what, seen[3:0], controls));
+
+    fill_rows(2'b01, 0, 0);
+    recover_rows(1'b0);
+    check(recovered_error[0] === injected_error(controls[3:2]),
+          $sformatf("%s: row 0 shows error %b, the core's injection of %b gives %b",
+                    what, recovered_error[0], controls, injected_error(controls[3:2])));
+  endtask
+
+  // A 2-cycle core reset in the ring cycle after the fifth of the 53 shifts.
+  // The ring's fresh handshake after the reset then runs inside the shift.
+  task automatic core_reset_in_shift(input logic [3:0] controls, input logic phase);
+    string what;
+    write_controls(4'b0000, 1'b1);
+    set_request_phase(phase, 1'b1);
+
+    // shift, update and wait to U + 4 beside the reset
+    start_write(controls);
+    wait (ring_shift === 1'b1);
+    repeat (5) @(posedge ring_clk);
+    core_reset_pulse(2);
+    traffic_while_ring(1'b1);
+    check(fresh_edge > reset_release && fresh_edge < update_load_edge,
+          $sformatf("fresh load at edge %0d not between the core reset at %0d and the update's load at %0d",
+                    fresh_edge, reset_release, update_load_edge));
+
+    what = $sformatf("core reset in the shift, request at %b, ring edges %.2f ns after clk edges",
+                     phase, ring_lag_ns);
+    check_loaded(controls, what);
+  endtask
+
+  // Quiet, then ring_rst_n low for low_cycles ring cycles and rising in ring
+  // cycle m. The task returns in ring cycle m + 1, so the next shift is in
+  // m + 2, the first that the ring takes, and the defaults' handshake runs
+  // inside it.
+  task automatic ring_reset_before_shift(input int quiet_cycles, input int low_cycles);
+    ring_wait(quiet_cycles);
+    ring_rst_n = 1'b0;
+    ring_wait(low_cycles);
+    ring_rst_n    = 1'b1;
+    ring_controls = 4'h0;
+    ring_wait(1);
+  endtask
+
+  // The control words have bit 0 clear, which a lost first shift would not
+  // change, so a whole word with bit 0 set is shifted through as well.
+  task automatic shift_after_ring_reset(input int quiet_cycles, input int low_cycles);
+    logic [RING_BITS-1:0] pattern;
+    pattern    = RING_BITS'({$urandom, $urandom});
+    pattern[0] = 1'b1;
+    ring_busy  = 1'b1;
+    fork
+      begin
+        ring_reset_before_shift(quiet_cycles, low_cycles);
+        ring_shift_word(pattern, job_word);
+        ring_shift_word(RING_BITS'(4'b0000), job_word);
+        ring_busy = 1'b0;
+      end
+    join_none
+    traffic_while_ring(1'b1);
+    check(job_word === pattern,
+          $sformatf("word from ring cycle m + 2 after a %0d-cycle ring reset: shifted out %h, %h was shifted in",
+                    low_cycles, job_word, pattern));
+  endtask
+
+  task automatic ring_reset_early(input int quiet_cycles, input int low_cycles,
+                                  input logic [3:0] controls, input logic phase);
+    string what;
+    set_request_phase(phase, 1'b1);
+    ring_busy = 1'b1;
+    fork
+      begin
+        ring_reset_before_shift(quiet_cycles, low_cycles);
+        ring_write(controls);
+        ring_busy = 1'b0;
+      end
+    join_none
+    traffic_while_ring(1'b1);
+
+    what = $sformatf("word from ring cycle m + 2 after a %0d-cycle ring reset, request at %b, ring edges %.2f ns after clk edges",
+                     low_cycles, phase, ring_lag_ns);
+    check_loaded(controls, what);
+  endtask
+
+  // ring edges just after clk edges, then just before them
+  task automatic core_reset_in_shift_cases();
+    ring_phase_to(RING_OFFSET_NS);
+    core_reset_in_shift(4'b1000, 1'b0);
+    ring_phase_to(period_ns - 0.25);
+    core_reset_in_shift(4'b1000, 1'b1);
+  endtask
+
+  task automatic ring_reset_early_cases();
+    ring_phase_to(RING_OFFSET_NS);
+    shift_after_ring_reset(15, 3);
+    ring_reset_early(12, 2, 4'b0110, 1'b1);
+    ring_phase_to(period_ns - 0.25);
+    ring_reset_early(18, 5, 4'b0110, 1'b0);
+  endtask
+
+  task automatic start_ring_word_run();
+    start_run();
+    fill_file();
+    set_traffic(50, 50, 25, 60, 0, 0, 60);
+  endtask
+
+  task automatic test_ring_core_reset();
+    start_ring_word_run();
+    core_reset_in_shift_cases();
+    finish_run();
+  endtask
+
+  task automatic test_ring_reset_early();
+    start_ring_word_run();
+    ring_reset_early_cases();
+    finish_run();
+  endtask
+
+  // Sign-off takes twelve runs at most, so its list holds both in one run.
+  task automatic test_ring_word_resets();
+    start_ring_word_run();
+    core_reset_in_shift_cases();
+    ring_reset_early_cases();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // BIST first-fail capture
   // ==========================================================================
 
@@ -2409,7 +2569,8 @@ module moundel_rf_tb;
           ring_clk = 1'b1;
           #(RING_HALF_NS);
           ring_clk = 1'b0;
-          #(RING_HALF_NS);
+          #(RING_HALF_NS + ring_slip_ns);
+          ring_slip_ns = 0.0;
         end
       end
     join_none
@@ -2472,8 +2633,24 @@ module moundel_rf_tb;
 
   initial begin
     wait (tests_go);
+    if (test_name == "ring_core_reset") test_ring_core_reset();
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "ring_reset_early") test_ring_reset_early();
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "ring_word_resets") test_ring_word_resets();
+  end
+
+  initial begin
+    wait (tests_go);
     if (!(test_name inside {"random", "dependent", "partial", "workload", "recovery", "bist",
-                            "reset_core", "reset_ring", "ring", "bist_first"})) begin
+                            "reset_core", "reset_ring", "ring", "bist_first", "ring_core_reset",
+                            "ring_reset_early", "ring_word_resets"})) begin
       $display("BENCH unknown run %s", test_name);
       $display("BENCH FAIL");
       $finish;
