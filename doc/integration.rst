@@ -114,9 +114,11 @@ package ring can join them there.
 
 The static drop inside the block is limited to 3% per rail at 1.25 times the
 peak workload's power, shared as 0.75% for the slice and 2.25% for the top.
-The drop in the package and the bumps is outside that limit. The peak workload
-is estimated at about 73 mW at TT, or about 104 mA per rail. Neither the power
-nor the drop has been measured yet.
+The drop in the package and the bumps is outside that limit. Sign-off of
+release 1.2 measured 107.75 mW at TT for the peak workload, about 154 mA per
+rail at 0.7 V, and a static drop of 1.467% for the top and 0.577% for the slice
+at that power, or 1.834% and 0.722% at 1.25 times it, 2.556% in all (the
+sign-off runs of ``make signoff`` at commit ``5c5a797``).
 
 4 Clocks
 ========
@@ -131,9 +133,10 @@ between the two clocks is needed.
 The block's budgets hold 38 ps of setup and 8 ps of hold uncertainty on each
 clock. The top's tree drives the slices' clock pins and balances them with the
 top's own registers, and each slice's spine has a target insertion delay of
-about 250 ps. In the first routed pass the slices' registers lie 564 ps and
-the top's 486 ps behind the ``clk`` pin at SS, and no insertion delay is yet
-signed off. Every clock gate inside is an integrated clock gate whose test
+about 350 ps (*Moundel-RF specification*, section 4). At sign-off of release
+1.2 the registers lie 381.1 to 508.1 ps behind the ``clk`` pin at SS, rising,
+as the top's view gives them (section 2), and the slices' registers lie 5 ps
+after the top's on average. Every clock gate inside is an integrated clock gate whose test
 enable is ``scan_en``, so no clock gating is needed outside.
 
 5 Resets
@@ -153,7 +156,8 @@ When ``rst_n`` rises in cycle *m*, requests presented in cycle *m* + 2 or later
 are accepted, and earlier ones are ignored. When ``ring_rst_n`` rises in ring
 cycle *m*, shifts and updates from ring cycle *m* + 2 on are taken. The core's
 controls are all zero until the ring's first handshake, which the ring starts
-on its own after each reset. After power-up every half of the file and every
+on its own after each reset. The handshakes that the ring starts on its own
+capture no status, so they never disturb a shift. After power-up every half of the file and every
 checkpoint row is unknown until it is written, and every ready bit is clear.
 
 Either reset can be applied alone in mid-traffic, and the other domain goes on.
@@ -212,8 +216,9 @@ table.
      - 45% of the ring period (4500 ps), on ``ring_clk``
 
 In the shift mode every port has 40% of the 10 ns period (4000 ps).
-``scan_en`` is held low in the functional mode, and ``scan_in`` and
-``scan_out`` are bounded there to 750 ps inside the block. ``rst_n`` and
+``scan_en`` is held low in the functional mode, where ``scan_in`` has an input
+delay of 500 ps on ``clk`` and ``scan_out`` is bounded to 750 ps inside the
+block. ``rst_n`` and
 ``ring_rst_n`` are asynchronous, and the paths from them are bounded to one
 period of the receiving clock, with no hold check.
 
@@ -254,8 +259,10 @@ A control word is written and the status read back as follows.
    bits 52:4.
 #. Shift 53 bits out, and shift the next word in at the same time.
 
-An update always captures the status, so a poll is an update whose bits 3:0
-repeat the current controls. A poll takes 58 ring cycles (0.58 us) when each
+Every update captures the status, so a poll is an update whose bits 3:0
+repeat the current controls. The handshakes that the ring starts on its own
+after a reset capture none, so after either reset the status is read with a
+poll. A poll takes 58 ring cycles (0.58 us) when each
 readout also shifts in the next word. An update in ring cycle *U* or *U* + 1,
 while the previous handshake is still pending, is held and loaded by a second
 handshake whose status is captured at *U* + 6, so the readout must then wait

@@ -324,7 +324,11 @@ first ``clk`` edge after *U*, the core loads its copy of every control at edge
 its acknowledge. The ring captures the snapshot into bits 52:4 at the third
 ``ring_clk`` edge after the acknowledge toggles, which is edge *U* + 3 with the
 clocks at their nominal rates. A shift must not be started before ring cycle
-*U* + 4, since the capture overwrites bits 52:4.
+*U* + 4, since the capture overwrites bits 52:4. Only a handshake that an
+update starts, at its own edge or held as below, captures status. The
+handshakes that the ring starts on its own after a ring reset (section 9.2) and
+after a core reset (section 9.1) write nothing into the shift register, so a
+shift may run across them.
 
 An update that arrives while a handshake is in progress does not disturb it.
 Its controls are held, and its handshake toggles the request at the ring edge
@@ -335,7 +339,8 @@ and the ring captures that handshake's status three ring edges after the first
 capture (*U* + 6). A shift must then not be started before ring cycle
 *U* + 7, since bits 52:4 hold the first handshake's status until the second
 capture. When several updates arrive during one handshake, only the last is
-held, and it always takes effect.
+held, and it takes effect unless an update is sampled at the edge at which its
+handshake starts.
 
 A shift between two updates inside one handshake is allowed. The capture writes
 bits 52:4 only, so the second update loads bits 3:0 as they stand at its own
@@ -346,7 +351,11 @@ follows. With a shift, bits 3:0 take bits 4:1 of the register as before, bits
 52:4 take the snapshot, and the bit on ``ring_in`` is lost. With an update, no
 handshake is pending at that edge, so the update is loaded at once and starts
 its own handshake, the capture writes bits 52:4, and an update that raises
-``bist_run`` clears bit 4 after the capture.
+``bist_run`` clears bit 4 after the capture. An update sampled at an edge at
+which the ring starts a handshake of its own (a held update's at the capture
+edge, the defaults' at the first ring edge out of a ring reset, the fresh
+request's at *R* + 2) is loaded by that handshake, and the controls that were
+queued are dropped.
 
 When a request changes the core's ``bist_run`` from 0 to 1 at edge *e*, the
 snapshot taken at that edge reports ``bist_done``, ``bist_fail`` and the
@@ -415,16 +424,20 @@ and captures no status, and its request keeps its phase, so the core sees no
 request until the fresh one. With *R* the first ring edge after ``clk`` edge
 *m* + 34, the ring's synchronized copy shows the core out of reset from edge
 *R* + 1, and the ring toggles its request at edge *R* + 2 with its latest
-controls. With *C* the first ``clk`` edge after ring edge *R* + 2, the core
+controls. This fresh handshake captures no status, so a shift in progress goes
+on undisturbed, and the status after a core reset is read with a poll. With *C* the first ``clk`` edge after ring edge *R* + 2, the core
 loads them at edge *C* + 2 and takes the snapshot, and a BIST run restarts at
 that edge when ``bist_run`` is still high. Each synchronizer can add one edge
 when its input changes inside the aperture of its first flop. When the ring
 still waits for an acknowledge as the core leaves reset, the fresh request can
 come up to two ring edges later. Unless a ring reset intervenes (section 9.2), the core loads the ring's
 controls exactly once after a core reset, at edge *C* + 2. While its reset report is low, the
-core acknowledges a request without loading it, which covers a request that
-the ring started before it saw the core in reset. The ring sends its latest
-controls, that update's included, with the fresh request.
+core acknowledges a request without loading it or taking a snapshot, which
+covers a request that the ring started before it saw the core in reset. The
+ring sends its latest controls, that update's included, with the fresh
+request. Bits 52:4 then take the snapshot that the core took before its reset
+when the acknowledge returns before the ring sees the core in reset, and keep
+their contents when the ring sees the reset first.
 
 9.2 Ring reset
 --------------
@@ -434,7 +447,9 @@ The ring's shift register is cleared at the third ring edge after it falls and
 stays clear to the third ring edge after it rises. ``ring_shift``
 and ``ring_update`` are ignored in those cycles and ``ring_out`` is low. At the
 first ring edge out of reset the ring issues a request that carries the default
-controls, so the core loads them as in section 8.2. A BIST run then aborts.
+controls, so the core loads them as in section 8.2. That handshake captures no
+status, so a control word may be shifted in from ring cycle *m* + 2 when
+``ring_rst_n`` rises in ring cycle *m*. A BIST run then aborts.
 Traffic on the core ports is not affected. The core's status, ``bist_done``,
 ``bist_fail`` and the first-fail capture included, is not cleared.
 
@@ -443,6 +458,8 @@ It queues the defaults, and they replace the control register, and reach the
 core, in a handshake of their own. That handshake starts at the first ring edge
 out of reset, or at the ring edge after the pending handshake's acknowledge has
 returned when that is later, and never while the ring sees the core in reset.
+The ring takes the acknowledge as returned when its synchronized copy equals
+the request, which the reset has returned to 0.
 A handshake that was open when the ring's reset took hold ends at the core as
 usual, but the ring captures no status for it. The ring's reset also returns
 its request toggle to 0. When the toggle was 1, the core sees one more request

@@ -894,8 +894,8 @@ self-checking testbench drives the design and the model together, compares
 ring cycle, and ends with ``BENCH PASS`` only when nothing differed and every
 run's own checks passed. It takes the ``clk`` period from ``+period_ns``
 (1.25 by default) and runs ``ring_clk`` at 10 ns, 0.4 ns after a ``clk``
-edge. The ten runs are given in the following table by their ``+test``
-plusarg.
+edge unless a run moves it. The twelve runs are given in the following table
+by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -948,6 +948,16 @@ plusarg.
        every cycle around each load
    * - ``random`` (seed 2)
      - the first run with another seed
+   * - ``bist_first``
+     - the first-fail capture (section 2.7) with faults planted by array,
+       row and operation, polls at and around the capture edge, aborts at
+       and around the failing read, and a core and a ring reset in mid-run
+   * - ``ring_word_resets``
+     - a control word shifted in across a two-cycle core reset, and one
+       shifted in from ring cycle *m* + 2 after a ring reset of 2 to 5
+       cycles, each read back through the ring and seen at a completion's
+       error flag, with ring edges 0.4 and 1.0 ns after ``clk`` edges and in
+       both phases of the ring's request
 
 The ``workload`` run measures its figures at the ports and prints them as
 given in the following table. Each bound is a sign-off goal, except the
@@ -980,7 +990,7 @@ wakeup's, which the interface fixes.
      - 3
 
 It also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``,
-which bound the activity window for power. All ten runs pass on the RTL, and
+which bound the activity window for power. All twelve runs pass on the RTL, and
 sign-off's bench and mutant checks pass at both levels. The same runs are
 repeated by sign-off on the synthesized and the final netlists.
 

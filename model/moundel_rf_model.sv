@@ -195,10 +195,10 @@ module moundel_rf_model
   // ==========================================================================
 
   // Every crossing goes through two flops on the receiving clock. The
-  // testbench puts ring edges 0.4 ns after core edges, so no synchronizer
-  // input changes near its sampling edge, and the extra edge that Moundel-RF
-  // interface and port timing, section 9.1, allows for the aperture never
-  // arises.
+  // testbench puts ring edges 0.4 or 1.0 ns after core edges, so no
+  // synchronizer input changes near its sampling edge, and the extra edge that
+  // Moundel-RF interface and port timing, section 9.1, allows for the aperture
+  // never arises.
 
   // written on clk
   logic                   core_ack;
@@ -883,6 +883,7 @@ module moundel_rf_model
   logic                 running_seen;
   logic                 waiting;
   logic                 queued;
+  logic                 queued_update;
   logic [3:0]           queued_control;
   logic                 core_reset_seen;
 
@@ -913,6 +914,7 @@ module moundel_rf_model
     running_seen     = 1'b0;
     waiting          = 1'b0;
     queued           = 1'b0;
+    queued_update    = 1'b0;
     queued_control   = 4'h0;
     ring_checking    = 1'b0;
     ring_out         = 1'b0;
@@ -926,9 +928,10 @@ module moundel_rf_model
   // the defaults of a ring reset and the controls while the ring sees the
   // core in reset are queued, and the queue starts the next handshake at the
   // edge where the open one's status is captured, or once the core is seen
-  // out of reset. The request keeps its phase through a core reset and
-  // returns to 0 at a ring reset, so a request at 1 gives the core one more
-  // load of the unchanged control register.
+  // out of reset. Only a handshake that carries an update captures status.
+  // The request keeps its phase through a core reset and returns to 0 at a
+  // ring reset, so a request at 1 gives the core one more load of the
+  // unchanged control register.
   always @(posedge ring_clk) begin : ring_edge
     int         now;
     logic       reset_now;
@@ -960,6 +963,7 @@ module moundel_rf_model
       ring_req       = 1'b0;
       queued         = 1'b1;
       queued_control = 4'h0;
+      queued_update  = 1'b0;
       waiting        = 1'b0;
     end else begin
       if (ring_update && shift_known[3:0] != 4'hf) begin
@@ -989,12 +993,14 @@ module moundel_rf_model
         ring_control    = next_control;
         ring_req        = !ring_req;
         queued          = 1'b0;
-        waiting         = 1'b1;
+        waiting         = ring_update || queued_update;
+        queued_update   = 1'b0;
         fresh_count     = fresh_count + (core_reset_seen ? 1 : 0);
         core_reset_seen = 1'b0;
       end else begin
-        queued  = queued || wanted;
-        waiting = waiting && pending && running_seen;
+        queued        = queued || wanted;
+        queued_update = running_seen && (queued_update || ring_update);
+        waiting       = waiting && pending && running_seen;
       end
       if (wanted && blocked) begin
         queued_control = next_control;

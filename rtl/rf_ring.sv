@@ -28,6 +28,7 @@ module rf_ring
   logic                 core_running;
   logic                 waiting;
   logic                 queued;
+  logic                 queued_update;
   logic [3:0]           queued_control;
 
   // --------------------------------------------------------------------------
@@ -61,7 +62,9 @@ module rf_ring
 
   // An update during a handshake, the default controls after a ring reset and
   // the controls while the core is in reset wait in the queue. The queue starts
-  // a handshake once none is open and the core has left reset.
+  // a handshake once none is open and the core has left reset. Only a
+  // handshake that carries a user's update captures status, since the ring's
+  // own ones can start in the middle of a shift.
   assign pending        = request != acknowledge_seen;
   assign blocked        = pending | !core_running;
   assign latest_control = queued ? queued_control : control;
@@ -78,6 +81,7 @@ module rf_ring
     if (!ring_reset_n) begin
       queued         <= 1'b1;
       queued_control <= '0;
+      queued_update  <= 1'b0;
       waiting        <= 1'b0;
     end else begin
       if (start) begin
@@ -91,8 +95,13 @@ module rf_ring
       if (start_wanted && blocked) begin
         queued_control <= new_control;
       end
+      if (start || !core_running) begin
+        queued_update <= 1'b0;
+      end else if (ring_update) begin
+        queued_update <= 1'b1;
+      end
       if (start) begin
-        waiting <= 1'b1;
+        waiting <= ring_update | queued_update;
       end else if (!pending || !core_running) begin
         waiting <= 1'b0;
       end

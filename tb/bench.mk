@@ -8,7 +8,7 @@ BENCH_CPUS    ?=
 BENCH_PERIOD  ?= 1.25
 BENCH_RUNS    ?= test=random,seed=1 test=dependent test=partial test=workload \
                  test=recovery test=bist test=reset_core test=reset_ring test=ring \
-                 test=random,seed=2 test=ring_word_resets
+                 test=random,seed=2 test=bist_first test=ring_word_resets
 
 BENCH_SOURCES := rtl/moundel_pkg.sv \
                  $(filter-out rtl/moundel_pkg.sv,$(sort $(wildcard rtl/*.sv))) \

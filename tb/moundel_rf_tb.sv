@@ -2358,11 +2358,13 @@ module moundel_rf_tb;
   endtask
 
   // status of the fresh load after a core reset, the first after it
-  task automatic read_fresh_status(output logic [RING_BITS-1:0] word);
+  // The fresh handshake after a core reset captures no status, so the first
+  // status is read with a poll once the fresh load is done.
+  task automatic poll_after_fresh_load(output logic [RING_BITS-1:0] word);
     while (fresh_edge <= reset_release || cycle_now < fresh_edge + 6 * ring_step) begin
       random_cycles(1);
     end
-    read_status(word, 1'b1);
+    poll_status(word, 1'b1);
   endtask
 
   task automatic test_bist_first();
@@ -2490,7 +2492,7 @@ module moundel_rf_tb;
     check_capture(word, 1'b1, 14, 448 + 2 * (63 - 30), array_set(14), "abort after the failing compare");
     core_reset_pulse(3);
     clear_faults();
-    read_fresh_status(word);
+    poll_after_fresh_load(word);
     check(word[4] == 1'b0, "done after a core reset");
     check_capture(word, 1'b0, 0, 0, 16'h0, "first status after a core reset");
     poll_status(word, 1'b1);
@@ -2505,7 +2507,7 @@ module moundel_rf_tb;
     clear_faults();
     plant(5, 7, 12, 1'b0, 0);
     tb_fault_pkg::array_armed[5] = 1'b1;
-    read_fresh_status(word);
+    poll_after_fresh_load(word);
     check(word[20:4] == 17'h0 && word[52:37] == 16'h0, "first status after a core reset in mid-run");
     check(bist_done_edge == fresh_edge + BIST_DONE_DELAY,
           $sformatf("model restarts BIST at edge %0d, the fresh load is at %0d", bist_done_edge - BIST_DONE_DELAY,
