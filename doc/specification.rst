@@ -1045,8 +1045,11 @@ checks`` runs them on the final netlists and the whole sign-off runs, and
 Release 1.2 adds the BIST first-fail capture (section 2.7) to the top as a
 functional ECO on release 1.1's routed top database. The slices, every port,
 the frozen RTL, testbench, model, constraints and both levels' flow scripts
-stay as release 1.1 has them, so ``make`` still rebuilds release 1.1's
-databases, and the ECO is a stage of its own on the top's final database.
+stayed as release 1.1 has them, and the ECO is a stage of its own on the top's
+final database. Release 1.3 applies the patches to ``rtl/``, ``model/`` and
+``tb/`` and lays out both levels by a new run, so the ECO stage, its patches
+and its sign-off configuration stay in the tree outside ``make signoff`` and
+CI. They run at commit ``0033df5``, which this section describes.
 
 12.1 Patches
 ------------
