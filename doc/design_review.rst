@@ -503,3 +503,42 @@ faults that held.
      - The map, the stuck-bit rule and *X* + 2 are in the interface (section
        10), whose checkerboard reads *j*\ [0] xor *a*\ [0].
      - ``bist_first`` (faults in each background)
+
+Faults found after release 1.2
+==============================
+
+The following table keeps two faults found in release 1.2 after its
+sign-off, with the fix that release 1.3 carries. The ring's RTL is the same in
+releases 1.0 to 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A control word with bits 3:0 = 1000 is shifted in, and ``rst_n`` is
+       held low for two cycles after its fifth shift. The ring's fresh
+       handshake after the core reset captures the status into bits 52:4 in
+       the middle of the shift, and the update loads 0000. A word shifted in
+       from ring cycle *m* + 2 after a ring reset is lost the same way to
+       the defaults' handshake, whose capture falls at edge *m* + 6.
+     - high
+     - Only a handshake that an update starts captures status. The ring's
+       own handshakes after either reset write nothing into the shift
+       register (interface, sections 8.2, 9.1 and 9.2).
+     - ``ring_word_resets``
+   * - F2
+     - The floorplan and targets checks held the slice at 47.06%, the figure
+       that the fixed outline gives since release 1.1's write-data gating,
+       in place of the 46% start that the requirements set, so both passed
+       on the miss.
+     - medium
+     - Both checks hold 46% again. The miss stands in ``signoff/pending``
+       at 47.06%, and both checks print it as a listed miss only at that
+       figure (specification, section 6.1).
+     - the floorplan check in CI, ``make checks-targets``
