@@ -127,7 +127,7 @@ def check_outline(block, um):
     global misses
     misses += pending.judge(verdict, "outline: utilization",
                             abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, percent,
-                            "rf_slice:floorplan:utilization",
+                            "floorplan:rf_slice:utilization",
                             f"{percent:.2f}% of the core at the floorplan, cells and arrays, "
                             f"target {UTILIZATION_PCT:.2f}%", 30)
 

@@ -156,6 +156,8 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # places that the repair chose, and the nets routed again after it were not
 # judged. Their slew and the hold at the fast corner are read on the new
 # routes and repaired again, until both hold or three rounds have passed.
+# Each round repairs before it opens the incremental route, as the first
+# repair does: opened ahead of repair_design, it stopped on EST-0104.
 # Hold is repaired again when it falls under the floor: in top run 23 the
 # first repair ended at +15.0 ps, the new routes read +11.8 ps, and the
 # routed wires +0.3 ps at FF.
@@ -169,10 +171,10 @@ for {set round 1} {$round <= 3} {incr round} {
     $misses $hold $round]
   if {$misses == 0 && $hold >= $grt_hold_floor} break
   report_check_types -max_slew -max_capacitance -violators
-  global_route -start_incremental -allow_congestion
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
     -max_buffer_percent $hold_buffer_percent -verbose
+  global_route -start_incremental -allow_congestion
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

@@ -94,7 +94,7 @@ def utilization(block, path):
     percent = 100.0 * area / (core.dx() * core.dy())
     inputs.misses += pending.judge(verdict, "rf_slice: utilization at floorplan",
                                    abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, percent,
-                                   "rf_slice:floorplan:utilization",
+                                   "floorplan:rf_slice:utilization",
                                    f"{percent:.2f}% of the core, target {UTILIZATION_PCT:.2f}% ({path})", 40)
 
 
