@@ -124,13 +124,14 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # with one driver a net (268 ps against 313 ps), so this leaves the slice
 # views' 250 ps after routing. It stays under repair_design's 200 ps, which
 # would otherwise add buffers to these nets in the rounds below. The masters
-# are swapped in the database, since replace_cell here leaves the estimated
-# parasitics marked stale, and the next repair stops on EST-0104.
+# are swapped in the database, and the slews read on the parasitics that the
+# repair above left. An estimate here registers the estimator's database
+# callbacks, the swaps then mark their nets stale, and the next repair stops
+# on EST-0104, as replace_cell does (top run 29).
 set broadcast_slew  180.0
 set broadcast_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
 set broadcast_count [dict create]
 set broadcast_worst 0.0
-estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 foreach driver [concat [get_cells -quiet {broadcast*_south broadcast*_north}] [get_cells -quiet broadcast*_feed]] {
   set inst   [sta::sta_to_db_inst $driver]
@@ -157,7 +158,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # judged. Their slew and the hold at the fast corner are read on the new
 # routes and repaired again, until both hold or three rounds have passed.
 # Each round repairs before it opens the incremental route, as the first
-# repair does: opened ahead of repair_design, it stopped on EST-0104.
+# repair does.
 # Hold is repaired again when it falls under the floor: in top run 23 the
 # first repair ended at +15.0 ps, the new routes read +11.8 ps, and the
 # routed wires +0.3 ps at FF.
