@@ -132,19 +132,29 @@ set broadcast_slew  180.0
 set broadcast_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
 set broadcast_count [dict create]
 set broadcast_worst 0.0
-global_route -start_incremental -allow_congestion
-foreach driver [concat [get_cells -quiet {broadcast*_south broadcast*_north}] [get_cells -quiet broadcast*_feed]] {
+
+# size_driver DRIVER SIZES FLAVOUR SLEW: DRIVER takes each of SIZES in turn
+# until its loads' worst slew at the slow corner is at most SLEW, or the
+# last; returns that size and slew
+proc size_driver {driver sizes flavour slew_limit} {
   set inst   [sta::sta_to_db_inst $driver]
   set output [get_nets -of_objects [get_pins -of_objects $driver -filter direction==output]]
   set loads  [get_pins -of_objects $output -filter direction==input]
-  foreach size $broadcast_sizes {
-    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  foreach size $sizes {
+    set master [[ord::get_db] findMaster ${size}${flavour}]
+    if {$master eq "NULL"} continue
     if {[$inst getMaster] ne $master} {
       $inst swapMaster $master
     }
     set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
-    if {$slew <= $broadcast_slew} break
+    if {$slew <= $slew_limit} break
   }
+  return [list $size $slew]
+}
+
+global_route -start_incremental -allow_congestion
+foreach driver [concat [get_cells -quiet {broadcast*_south broadcast*_north}] [get_cells -quiet broadcast*_feed]] {
+  lassign [size_driver $driver $broadcast_sizes _ASAP7_75t_L $broadcast_slew] size slew
   dict incr broadcast_count $size
   set broadcast_worst [expr {max($broadcast_worst, $slew)}]
 }
@@ -180,6 +190,46 @@ for {set round 1} {$round <= 3} {incr round} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 }
+
+# ----------------------------------------------------------------------------
+# long repair chains
+# ----------------------------------------------------------------------------
+
+# The repair's chains along the middle channel read more on the routed wires
+# than here: in top run 29, place2535/A read 335.6 ps against 320 ps after
+# routing. Each repair buffer whose farthest load lies over 120 um away is
+# sized like a broadcast driver, never below its own size and in its own
+# threshold flavour. This comes after the last repair, since the swaps mark
+# their nets' parasitics stale and a repair after them stops on EST-0104.
+set chain_length 120.0
+set chain_sizes  {BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f BUFx16f}
+set chain_count  [dict create]
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+foreach driver [get_cells -quiet place*] {
+  set inst [sta::sta_to_db_inst $driver]
+  if {![regexp {^(BUFx[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} continue
+  set first [lsearch -exact $chain_sizes $size]
+  if {$first < 0} continue
+  set output [$inst findITerm Y]
+  lassign [$output getAvgXY] -> x y
+  set far 0
+  foreach iterm [[$output getNet] getITerms] {
+    lassign [$iterm getAvgXY] -> load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {[ord::dbu_to_microns $far] <= $chain_length} continue
+  set before [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets -of_objects \
+    [get_pins -of_objects $driver -filter direction==output]] -filter direction==input] {get_property $pin slew_max}]]
+  lassign [size_driver $driver [lrange $chain_sizes $first end] $flavour $broadcast_slew] new_size slew
+  dict incr chain_count "$size to $new_size"
+  puts [format "global route: chain %s %.0f um, %s to %s, worst load pin %.1f to %.1f ps" \
+    [get_full_name $driver] [ord::dbu_to_microns $far] $size $new_size $before $slew]
+}
+puts "global route: chain drivers $chain_count"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 global_connect
 
 write_stage 5_1_global_route
