@@ -73,10 +73,10 @@ for a pair of slices (top run 25) that put the slices' whole pin
 capacitance at the pin and read 5.6 to 8.5 ps over the flat arrivals at SS
 (*Moundel-RF design review record*, row C19).
 
-The read-back was last run by ``make signoff`` at commit ``1bd0ae3`` on
-slice run 19 and top run 28 (*Power recovery, release 1.1*, in the run
-records), where it passed. At SS the top's view gives ``clk`` a rising
-latency of 381.1 to 508.1 ps, as flat timing does. The SDC files source the
+The read-back was last run by ``make signoff`` at commit ``7cb70af`` on
+slice run 19 and top run 30 (*Release 1.3, ring capture and slice
+utilization*, in the run records), where it passed. At SS the top's view
+gives ``clk`` a rising latency of 372.6 to 495.9 ps, as flat timing does. The SDC files source the
 sign-off command's ``sdc.tcl`` for the mean clock arrival at the registers,
 which chip integration needs as well.
 
@@ -115,10 +115,10 @@ package ring can join them there.
 The static drop inside the block is limited to 3% per rail at 1.25 times the
 peak workload's power, shared as 0.75% for the slice and 2.25% for the top.
 The drop in the package and the bumps is outside that limit. Sign-off of
-release 1.2 measured 107.75 mW at TT for the peak workload, about 154 mA per
-rail at 0.7 V, and a static drop of 1.467% for the top and 0.577% for the slice
-at that power, or 1.834% and 0.722% at 1.25 times it, 2.556% in all (the
-sign-off runs of ``make signoff`` at commit ``5c5a797``).
+release 1.3 measured 108.12 mW at TT for the peak workload, about 154 mA per
+rail at 0.7 V, and a static drop of 1.450% for the top and 0.577% for the slice
+at that power, or 1.813% and 0.722% at 1.25 times it, 2.535% in all (the
+sign-off runs of ``make signoff`` at commit ``7cb70af``).
 
 4 Clocks
 ========
@@ -133,10 +133,10 @@ between the two clocks is needed.
 The block's budgets hold 38 ps of setup and 8 ps of hold uncertainty on each
 clock. The top's tree drives the slices' clock pins and balances them with the
 top's own registers, and each slice's spine has a target insertion delay of
-about 350 ps (*Moundel-RF specification*, section 4). At sign-off of release
-1.2 the registers lie 381.1 to 508.1 ps behind the ``clk`` pin at SS, rising,
-as the top's view gives them (section 2), and the slices' registers lie 5 ps
-after the top's on average. Every clock gate inside is an integrated clock gate whose test
+about 350 ps (*Moundel-RF specification*, section 4), and 353 ps on average
+at SS as built. At sign-off of release 1.3 the registers lie 372.6 to 495.9 ps
+behind the ``clk`` pin at SS, rising, as the top's view gives them (section
+2), and the slices' registers lie 16 ps after the top's on average. Every clock gate inside is an integrated clock gate whose test
 enable is ``scan_en``, so no clock gating is needed outside.
 
 5 Resets
@@ -333,8 +333,9 @@ The delivered views have the following limits.
 - In the shift mode every clock gate has ``SE`` held at 1. OpenSTA then
   passes no rising edge through the gate, so the registers behind the held
   gates launch nothing in ``sta`` and their paths are left untimed, 1,851
-  endpoints in the slice and 1,280 in the top (slice run 19, top run 28,
-  ``make signoff`` at commit ``1bd0ae3``; the same counts in release 1.0).
+  endpoints in the slice and 1,280 in the top (slice run 19, top run 30,
+  ``make signoff`` at commit ``7cb70af``; the same counts in releases 1.0
+  and 1.1).
   Sign-off times them, and the functional mode times the same endpoints.
   The read-back counts them apart and fails on any other unconstrained
   endpoint.

@@ -7,40 +7,19 @@ moundel_rf,bench_wakeup_cycles,2
 moundel_rf,bench_workload_end_ns,4187.5
 moundel_rf,bench_workload_start_ns,437.5
 moundel_rf,bench_write_pairs_per_cycle,3
-moundel_rf,cell_area_um2,1601.02
+moundel_rf,cell_area_um2,1683.73
 moundel_rf,core_area_um2,71670.3
 moundel_rf,die_area_um2,72857
-moundel_rf,excepted_endpoints,274
+moundel_rf,excepted_endpoints,402
 moundel_rf,exceptions,19
-moundel_rf,hold_slack_ns,0.011674
+moundel_rf,hold_slack_ns,0.012443
 moundel_rf,max_delays_ns,12
 moundel_rf,period_ns,1.25
-moundel_rf,power_mw,107.647
-moundel_rf,setup_slack_ns,0.069731
-moundel_rf,synth_cells,7594
-moundel_rf,timed_endpoints,10244
-moundel_rf,wire_length_um,203429
-moundel_rf_eco1,bench_checkpoint_pairs_per_cycle,2
-moundel_rf_eco1,bench_passthrough_latency_cycles,3
-moundel_rf_eco1,bench_read_latency_cycles,4
-moundel_rf_eco1,bench_read_pairs_per_cycle,4
-moundel_rf_eco1,bench_wakeup_cycles,2
-moundel_rf_eco1,bench_workload_end_ns,4187.5
-moundel_rf_eco1,bench_workload_start_ns,437.5
-moundel_rf_eco1,bench_write_pairs_per_cycle,3
-moundel_rf_eco1,cell_area_um2,1661.49
-moundel_rf_eco1,core_area_um2,71670.3
-moundel_rf_eco1,die_area_um2,72857
-moundel_rf_eco1,excepted_endpoints,402
-moundel_rf_eco1,exceptions,19
-moundel_rf_eco1,hold_slack_ns,0.00938
-moundel_rf_eco1,max_delays_ns,12
-moundel_rf_eco1,period_ns,1.25
-moundel_rf_eco1,power_mw,107.754
-moundel_rf_eco1,setup_slack_ns,0.068754
-moundel_rf_eco1,synth_cells,7828
-moundel_rf_eco1,timed_endpoints,10556
-moundel_rf_eco1,wire_length_um,208241
+moundel_rf,power_mw,108.12
+moundel_rf,setup_slack_ns,0.066581
+moundel_rf,synth_cells,7845
+moundel_rf,timed_endpoints,10560
+moundel_rf,wire_length_um,209595
 rf_slice,bench_checkpoint_pairs_per_cycle,2
 rf_slice,bench_passthrough_latency_cycles,3
 rf_slice,bench_read_latency_cycles,4
