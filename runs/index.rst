@@ -98,6 +98,9 @@ the sign-off run of the second, and of ``make signoff`` for the third
 their whole sign-off runs (run 18's area was not read), and their times the
 wall clock of make from synthesis through the hand-off views on eleven
 threads, about 22 minutes of it in detailed routing.
+Run 19 was built again for release 1.3 by ``make rf_slice-handoff`` from an
+empty build folder on 2026-12-24, in 39 minutes, with every sign-off figure
+equal.
 
 2 moundel_rf
 ============
@@ -135,6 +138,8 @@ run  top RTL   slice (um)      stage reached     WNS ps  TNS ps  hold ps  overfl
 26   RTL       302.29 x 23.22  final, GDS        +75.4   0.0     +4.7     \-                       0    1582.8    332.3 x 219.2  25m    *Power recovery, release 1.1*
 27   RTL       302.29 x 23.22  final, GDS        +79.0   0.0     +3.7     \-                       \-   \-        332.3 x 219.2  19m    *Power recovery, release 1.1*
 28   RTL       302.29 x 23.22  final, GDS        +69.7   0.0     +11.7    \-                       0    1601.0    332.3 x 219.2  23m    *Power recovery, release 1.1*
+29   RTL       302.29 x 23.22  final, GDS        +66.6   0.0     +12.5    \-                       0    1681.7    332.3 x 219.2  24m    *Release 1.3, ring capture and slice utilization*
+30   RTL       302.29 x 23.22  final, GDS        +66.6   0.0     +12.4    \-                       0    1683.7    332.3 x 219.2  18m    *Release 1.3, ring capture and slice utilization*
 ===  ========  ==============  ================  ======  ======  =======  =======================  ===  ========  =============  =====  ==========================================================
 
 Runs 1 to 7 placed a stand-in abstract and Liberty of the slice of the size
@@ -210,6 +215,15 @@ a whole sign-off run on a copy of its database, run 27's those of a timing
 run (its routing was not judged). Run 28 is release 1.1's top, reused by
 ``make signoff`` at ``1bd0ae3``, and its figures are those of that sign-off
 run.
+Runs 29 and 30 carry release 1.3's RTL (ECO 1's patches and the ring's
+capture mend) on slice run 19's final views. Run 29 stopped twice in global
+routing (EST-0104) and was built to GDS by ``make signoff`` at ``303d488``;
+its figures are those of its whole sign-off run, which failed slew only.
+Run 30 sizes the long repair chains at global routing and was built by
+``make signoff`` at ``7cb70af`` from run 29's clock tree repair; its figures
+are those of that sign-off run. Their times are the wall clock of make on
+ten threads, from synthesis to GDS (run 29, its stopped attempts left out)
+and from global routing to GDS (run 30).
 
 3 moundel_rf_eco1
 =================

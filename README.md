@@ -13,9 +13,42 @@ The specification is in `doc/`:
 
 ## Status
 
+### Release 1.3: ring status capture after a reset, and the slice's utilization
+
+Release 1.3 mends the ring, whose own handshakes after a ring or a core reset captured status into the shift register in the middle of a user's shift, so that a control word shifted in across either reset was lost (design review record, row F1). Only a handshake that an update starts now captures status (interface, sections 8.2, 9.1 and 9.2). It also holds the slice to the requirements' 46% utilization at the start again, which the floorplan and targets checks had been moved off (row F2): the slice misses it, and the miss is listed. Release 1.2's ECO 1 patches are now part of `rtl/`, `model/` and `tb/`, and both levels are a new run of their own flows, so ECO 1's stage, patches and sign-off configuration stay in the tree outside `make signoff` and CI (they run at commit `0033df5`). The run record *Release 1.3, ring capture and slice utilization* gives the fault, the test, each run and the sign-off.
+
+`make signoff` ran at commit `7cb70af` on this machine on 2026-12-24 with `SIGNOFF_RECORD=1`, `SIGNOFF_JOBS=8` and `SIGNOFF_SIDE_JOBS=4`, and passed all 8 of its steps in 45 minutes. It reused the slice (slice run 19, built again by `make rf_slice-handoff` from an empty build folder earlier that day in 39 minutes, with every figure equal to release 1.1's) and the top's stages up to its clock tree repair, which top runs 29 and 30 share. Every reused stage's inputs hash the same at `7cb70af`. `runs/signoff.csv` was renewed from these runs.
+
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS moundel_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 8 passed, 0 failed
+
+`signoff/pending` holds one row, the project's own `floorplan:rf_slice:utilization` (47.06% at the floorplan against 46%), which sign-off does not judge; the floorplan check in CI and `make checks-targets` print it as a listed miss. `signoff run --release` on the same build, with the lock and the record in force, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed` (13 and 36 minutes on four jobs each). The figures below come from that `make signoff` run; the commits after `7cb70af` change documents, run records, pictures and `runs/signoff.csv` only.
+
+| target | goal or limit | slice run 19 | top run 30 |
+|---|---|---|---|
+| ring words across a reset | loaded as shifted | \- | `ring_word_resets` passes on the RTL and on the synthesized and final netlists (sign-off gatesim, 24 of 24); it failed on release 1.2's RTL |
+| bench, coverage, mutants | pass | pass (sign-off) | 16 of 16 bench items (12 runs), lines and branches 100%, mutants 30 of 30 and 20 of 20 |
+| setup at SS, both modes | slice release 1.0's +22.4 ps within 2 ps, top at least +60 ps | +52.6 ps | +66.6 ps (`scan_out[27]`), +70.1 ps between registers |
+| hold at FF, both modes | at least +5 ps | +8.1 ps | +12.4 ps |
+| flat timing across the levels | met in both modes | \- | func setup +52.6 ps (SS, inside a slice), hold +9.3 ps (FF); shift hold +13.6 ps (FF) (`make checks-flat-timing`) |
+| power at the workload (TT) | slice 12.4 mW, top 110 mW | 12.073 mW | 108.12 mW |
+| static IR drop | 0.6% and 1.8%; at 1.25 x peak 0.75%, 2.25%, 3% in all | 0.577%; 0.722% | 1.450%; 1.813%; 2.535% in all |
+| slew | 320 ps | met | met, slowest pin 303.5 ps (`place2453/A`, SS) |
+| slice utilization | 46% at the start | **missed: 47.06% at the floorplan**, listed in `signoff/pending` | \- |
+| outline | at most 7,020 um2 (slice), 72,860 um2 (top) | 7,019.2 um2 | 332.316 x 219.240 um (72,857 um2) |
+| SLVT share, clock balance | 35%, 62.5 ps | 0% | 13.3% (1,638 of 12,354), slices' registers 16 ps after the top's (`make checks-targets`) |
+| equivalence, DRC, LVS | pass | clean | 1,461 registers and 799 outputs proved equal to the synthesized netlist; DRC and LVS clean |
+| scan flush, four-state reset check, gate activity | every chain | 4 chains | 36 chains flush (32: 464, 33: 464, 34: 462, 35: 71 flops); reset and gate checks pass |
+| hand-off views | built and read back | built and read back | built and read back (`make handoff`, `make checks-handoff`) |
+
+Closed in release 1.3: the ring's capture after a reset (RTL, model, bench run `ring_word_resets`, which failed before the mend, and the documents); the slice's utilization target, back at 46% in both checks with the miss listed; the integration notes' supply, clock and port figures (sections 3, 4 and 6); the interface's rules for an update at a handshake that the ring starts on its own, and for the acknowledge after a ring reset; the top's repair chains along the middle channel, which a new run left at 326.6 ps (top run 29) and which are now sized for their length at global routing.
+
+Open in release 1.3, and written down: the slice's utilization misses 46% (47.06%), since a 46% core would break the 7,020 um2 outline goal. The top's slowest pin reads 303.5 ps at SS (`place2453/A`, on a repair chain), 5% under the 320 ps limit. Release 1.1's review rows C12, C19 and C20 stay open. The slice's checkpoint path reads -68.8 ps on the routed wires before its ECO stage repairs it (cause read in the run record *ECO 1, BIST first-fail capture*, section 6, not removed, since the slice's flow is unchanged). The top's two stopped attempts of top run 29 showed that estimating parasitics ahead of master swaps leaves the estimator's callbacks marking nets stale in this OpenROAD build; the flow now orders its steps around that (EST-0104).
+
 ### Release 1.2: ECO 1, BIST first-fail capture
 
-Release 1.2 is signed off, and was made by commit `0033df5`, whose message names it. Checking out `0033df5` and running `make signoff` rebuilds it. It adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database. The slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's. The RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage, the sign-off and the release checks.
+Release 1.2 is signed off, and was made by commit `0033df5`, whose message names it. Checking out `0033df5` and running `make signoff` rebuilds it. Two faults were found in it after its sign-off and are mended or listed in release 1.3 (design review record, rows F1 and F2): the ring's own handshakes after a reset capture status in the middle of a shift (the ring's RTL is the same in releases 1.0 to 1.2), and its table gives the slice's 47.06% utilization as met, since the checks had been moved to that figure, against the 46% start that the requirements set. It adds ECO 1 to release 1.1: a BIST run records its first failing compare (`bist_first_valid`, `bist_first_array[3:0]`, `bist_first_operation[10:0]`), read through the control ring, which grows from 37 to 53 bits with the new fields at bits 52:37 (interface, section 10.1; integration notes, section 7). It is a functional ECO on release 1.1's routed top database. The slices, every port and the frozen RTL, testbench, model, constraints and both levels' flow scripts are release 1.1's. The RTL, model and bench changes are patches in `eco/` that make applies to a copy, and `flow/moundel_rf_eco1/` copies the resynthesized registers' cones into the routed top, places them in freed fill sites, clocks them from leaf buffers of their own, joins them to chains 33 to 35 and routes the changed nets. The run record *ECO 1, BIST first-fail capture* gives the plan, the patch, each run of the stage, the sign-off and the release checks.
 
 A clean checkout of commit `5c5a797`, beside the lock and with an empty build folder, ran `make signoff` with `SIGNOFF_RECORD=1`, `SIGNOFF_JOBS=8` and `SIGNOFF_SIDE_JOBS=4` on this machine on 2026-12-23, and passed all 14 of its steps in 180 minutes (the slice 54 minutes, the top 30, the ECO 26, the three sign-off runs 17, 20 and 22). Its `runs/signoff.csv` came out equal to the committed one, and every figure of slice run 19 and top run 28 equalled release 1.1's:
 
@@ -125,13 +158,13 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. On a new machine with an empty build folder, slice run 16 took 38 minutes on eleven threads from synthesis to its views and top run 22 23 minutes on ten from synthesis to GDS; the sign-off runs then took 10 minutes (slice) and 17 minutes (top), and the project's checks 17 minutes. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off. It then builds ECO 1 on the top's final database (`make moundel_rf_eco1-final`, `make moundel_rf_eco1-handoff`), runs `signoff run` on `signoff/moundel_rf_eco1.toml` and the scan, reset, gate, flat-timing and targets checks on the ECO'd top (`make checks-eco1-netlists`, `make checks-eco1-flat-timing`, `make checks-eco1-targets`). From an empty build folder the whole command took 180 minutes for release 1.2 (14 steps).
+It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. For release 1.3, on this machine, the slice took 39 minutes on eleven threads from an empty build folder to its views, the top 24 minutes on ten from synthesis to GDS, and the sign-off runs 12 minutes (slice, beside the top's flow) and 18 minutes (top), with the project's checks beside and after them. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off. A miss that `signoff/pending` lists is printed by the project's checks as `miss` with its figure, and fails at any other figure.
 
 ## Test command
 
     bash .ci/run
 
-It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at both levels, the gate and port activity check of the workload (`make checks-gates`), the slice flow through global placement with its own floorplan and scan checks (each shown failing on its bad case in `tests/cases/`), the slice's placed timing views, the top's synthesis, and `signoff run --early` at both levels. It also applies ECO 1's patches to a copy (`make moundel_rf_eco1-sources`) and runs sign-off's design and bench checks on it (eleven runs, `bist_first` among them).
+It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at both levels, the gate and port activity check of the workload (`make checks-gates`), the slice flow through global placement with its own floorplan and scan checks (each shown failing on its bad case in `tests/cases/`), the slice's placed timing views, the top's synthesis, and `signoff run --early` at both levels.
 
 ## Layout
 
@@ -142,7 +175,7 @@ It runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks at
 | `constraints/` | SDC by level and mode |
 | `flow/rf_slice/`, `flow/moundel_rf/` | synthesis settings and the OpenROAD stages of each level |
 | `flow/handoff/` | the hand-off views of both levels |
-| `eco/`, `designs/moundel_rf_eco1.json`, `flow/moundel_rf_eco1/` | ECO 1: RTL, model and bench patches, the patched design's description, and the ECO stage on the routed top |
+| `eco/`, `designs/moundel_rf_eco1.json`, `flow/moundel_rf_eco1/`, `signoff/moundel_rf_eco1.toml` | release 1.2's ECO 1: RTL, model and bench patches, the patched design's description, the ECO stage on the routed top and its sign-off configuration, outside `make signoff` and CI; they run at commit `0033df5` |
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | CI, install, `make signoff`, stage hashes, the floorplan check, the project's own checks, and in `scripts/analysis/` the power breakdown by class and the study of the slice's checkpoint path on the routed wires |
 | `runs/` | run table, run records and pictures |
