@@ -127,7 +127,7 @@ def check_outline(block, um):
     global misses
     misses += pending.judge(verdict, "outline: utilization",
                             abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, percent,
-                            "floorplan:rf_slice:utilization",
+                            pending.UTILIZATION_KEY,
                             f"{percent:.2f}% of the core at the floorplan, cells and arrays, "
                             f"target {UTILIZATION_PCT:.2f}%", 30)
 
@@ -427,7 +427,7 @@ def main():
     check_scan(placed)
     check_layers(placed, settings)
 
-    print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, {failures} failed, {misses} listed miss")
+    print(f"check_floorplan: {pending.outcome(failures, misses)}, {failures} failed, {misses} listed miss")
     sys.exit(1 if failures else 0)
 
 

@@ -6,6 +6,10 @@ import re
 
 PENDING = "signoff/pending"
 
+# The project's own keys carry no colon, since sign-off takes a key with one
+# as NAME:CHECK.
+UTILIZATION_KEY = "rf_slice_utilization"
+
 
 def listed_percent(key):
     with open(PENDING) as handle:
@@ -34,3 +38,11 @@ def judge(verdict, item, ok, percent, key, detail, width):
         return 0
     print(f"miss {item:{width}} {detail}; listed in {PENDING} as {key}", flush=True)
     return 1
+
+
+# A check whose only misses are listed is open, not passed: it keeps exit
+# status 0 for landing, as sign-off's SIGNOFF OPEN does.
+def outcome(failures, misses):
+    if failures:
+        return "FAIL"
+    return "OPEN" if misses else "PASS"

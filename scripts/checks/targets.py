@@ -94,7 +94,7 @@ def utilization(block, path):
     percent = 100.0 * area / (core.dx() * core.dy())
     inputs.misses += pending.judge(verdict, "rf_slice: utilization at floorplan",
                                    abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, percent,
-                                   "floorplan:rf_slice:utilization",
+                                   pending.UTILIZATION_KEY,
                                    f"{percent:.2f}% of the core, target {UTILIZATION_PCT:.2f}% ({path})", 40)
 
 
@@ -311,7 +311,7 @@ def main():
     except Exception as error:
         verdict("targets", False, f"{type(error).__name__}: {error}")
 
-    print(f"targets: {'FAIL' if inputs.failures else 'pass'}, {inputs.failures} failed, {inputs.misses} listed miss")
+    print(f"targets: {pending.outcome(inputs.failures, inputs.misses)}, {inputs.failures} failed, {inputs.misses} listed miss")
     sys.exit(1 if inputs.failures else 0)
 
 
