@@ -539,6 +539,7 @@ releases 1.0 to 1.2.
        on the miss.
      - medium
      - Both checks hold 46% again. The miss stands in ``signoff/pending``
-       at 47.06%, and both checks print it as a listed miss only at that
-       figure (specification, section 6.1).
+       at 47.06% under ``rf_slice_utilization``, and both checks end OPEN
+       on it, as a listed miss only at that figure (specification,
+       section 6.1).
      - the floorplan check in CI, ``make checks-targets``

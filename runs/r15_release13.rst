@@ -194,7 +194,26 @@ CI (``.ci/run`` with an empty ``HOME`` on a clean clone of ``7cb70af``) ended
 ``ci: 9 passed, 0 failed`` in 11 minutes, its floorplan check with the
 listed miss and its bad cases failing at 52.34% and 2.68%.
 
-5 Not run, and open
+5 Verdict of a listed miss
+==========================
+
+After release 1.3, the two checks' last line says OPEN while a listed miss
+stands (exit status 0, as sign-off's SIGNOFF OPEN), and the row's key has no
+colon (commit ``f0b9265``). On the same build (slice run 19, top run 30):
+
+::
+
+    miss outline: utilization           47.06% of the core at the floorplan, cells and arrays, target 46.00%; listed in signoff/pending as rf_slice_utilization
+    check_floorplan: OPEN, 0 failed, 1 listed miss
+    miss rf_slice: utilization at floorplan       47.06% of the core, target 46.00% (build/rf_slice/2_6_pins.odb); listed in signoff/pending as rf_slice_utilization
+    targets: OPEN, 0 failed, 1 listed miss
+
+With the row at 47.10% both ended FAIL, 1 failed (``signoff/pending lists
+47.10% for rf_slice_utilization``), and with no row both failed against 46%.
+``signoff run --only lock`` and ``--only structure`` on rf_slice read the new
+row without ``SIGNOFF ERROR``. No whole sign-off run was made at this commit.
+
+6 Not run, and open
 ===================
 
 - No clean checkout of ``7cb70af`` was built from an empty build folder in

@@ -23,7 +23,7 @@ Release 1.3 mends the ring, whose own handshakes after a ring or a core reset ca
     SIGNOFF PASS moundel_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     signoff: 8 passed, 0 failed
 
-`signoff/pending` holds one row, the project's own `floorplan:rf_slice:utilization` (47.06% at the floorplan against 46%), which sign-off does not judge; the floorplan check in CI and `make checks-targets` print it as a listed miss. `signoff run --release` on the same build, with the lock and the record in force, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed` (13 and 36 minutes on four jobs each). The figures below come from that `make signoff` run; the commits after `7cb70af` change documents, run records, pictures and `runs/signoff.csv` only.
+**Release 1.3 is not signed off**: the slice misses the 46% utilization start that the requirements set (47.06% at the floorplan). The miss stands in `signoff/pending` as the project's own row `rf_slice_utilization`, which sign-off does not judge, so sign-off's two verdicts read PASS while the floorplan check in CI and `make checks-targets` end OPEN on it (`check_floorplan: OPEN, 0 failed, 1 listed miss` and `targets: OPEN, 0 failed, 1 listed miss`, on the same build at commit `f0b9265`). `signoff run --release` on the same build, with the lock and the record in force, ended `SIGNOFF PASS rf_slice: 29 passed` and `SIGNOFF PASS moundel_rf: 30 passed` (13 and 36 minutes on four jobs each). The figures below come from that `make signoff` run; the commits after `7cb70af` change documents, run records, pictures, `runs/signoff.csv`, the two checks' verdict line and the row's key only.
 
 | target | goal or limit | slice run 19 | top run 30 |
 |---|---|---|---|
@@ -158,7 +158,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
     make signoff
 
-It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. For release 1.3, on this machine, the slice took 39 minutes on eleven threads from an empty build folder to its views, the top 24 minutes on ten from synthesis to GDS, and the sign-off runs 12 minutes (slice, beside the top's flow) and 18 minutes (top), with the project's checks beside and after them. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off. A miss that `signoff/pending` lists is printed by the project's checks as `miss` with its figure, and fails at any other figure.
+It builds the slice to GDS with its views (LEF, Liberty per corner in a session of its own, netlist, SPEF), then the top on those views, the hand-off views of both levels (`make handoff`, into `build/handoff/`), runs `signoff run` on `signoff/rf_slice.toml` and `signoff/moundel_rf.toml`, and then the project's own checks (`make checks`, with the views' read-back). Stages are rebuilt only when their inputs' content changes. For release 1.3, on this machine, the slice took 39 minutes on eleven threads from an empty build folder to its views, the top 24 minutes on ten from synthesis to GDS, and the sign-off runs 12 minutes (slice, beside the top's flow) and 18 minutes (top), with the project's checks beside and after them. Only SIGNOFF PASS at both levels, with the project's own checks passing, is signed off. A miss that `signoff/pending` lists is open, not passed: sign-off then ends SIGNOFF OPEN, and a project check ends OPEN, prints the miss as `miss` with its figure, and fails at any other figure or once the item passes. Both keep exit status 0 on an open item, so that work can land with it.
 
 ## Test command
 
