@@ -259,9 +259,11 @@ A control word is written and the status read back as follows.
    bits 52:4.
 #. Shift 53 bits out, and shift the next word in at the same time.
 
-Every update captures the status, so a poll is an update whose bits 3:0
-repeat the current controls. The handshakes that the ring starts on its own
-after a reset capture none, so after either reset the status is read with a
+An update captures the status unless the ring sees the core in reset before
+its acknowledge returns (interface, section 9.1), and bits 52:4 then keep
+what was shifted in. A poll is an update whose bits 3:0 repeat the current
+controls. The handshakes that the ring starts on its own after a reset
+capture none, so after either reset the status is read with a
 poll. A poll takes 58 ring cycles (0.58 us) when each
 readout also shifts in the next word. An update in ring cycle *U* or *U* + 1,
 while the previous handshake is still pending, is held and loaded by a second

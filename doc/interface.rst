@@ -332,12 +332,12 @@ shift may run across them.
 
 An update that arrives while a handshake is in progress does not disturb it.
 Its controls are held, and its handshake toggles the request at the ring edge
-at which the pending handshake's status is captured, edge *U* + 3 with the
-clocks at their nominal rates. With *C*\ :sub:`2` the first ``clk`` edge after
-that ring edge, the core loads the held controls at edge *C*\ :sub:`2` + 2,
-and the ring captures that handshake's status three ring edges after the first
-capture (*U* + 6). A shift must then not be started before ring cycle
-*U* + 7, since bits 52:4 hold the first handshake's status until the second
+at which the pending handshake ends, where its status is captured when an
+update started it, edge *U* + 3 with the clocks at their nominal rates. With
+*C*\ :sub:`2` the first ``clk`` edge after that ring edge, the core loads the
+held controls at edge *C*\ :sub:`2` + 2, and the ring captures that
+handshake's status three ring edges later (*U* + 6). A shift must then not be
+started before ring cycle *U* + 7, since bits 52:4 hold the first handshake's status until the second
 capture. When several updates arrive during one handshake, only the last is
 held, and it takes effect unless an update is sampled at the edge at which its
 handshake starts.

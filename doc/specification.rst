@@ -346,8 +346,8 @@ The ring keeps its request toggle and the synchronized acknowledge equal when
 no handshake is pending. An update loads the control register and toggles the
 request when none is pending. An update while one is pending is kept in a
 second register, and its handshake starts at the ring edge at which the
-pending one's status is captured. The ring also starts a handshake at the
-first ring edge after its own reset and when its synchronized copy of the
+pending one ends, where its status is captured when an update started it.
+The ring also starts a handshake at the first ring edge after its own reset and when its synchronized copy of the
 core's reset state shows that the core left reset. These two capture no
 status, because they can start in the middle of a user's shift. While the core is in reset,
 its acknowledge follows its synchronized request, so a request is absorbed,
